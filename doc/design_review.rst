@@ -1,0 +1,104 @@
+Kenema-SSP design review
+========================
+
+The plan was reviewed before any design work started. The reviewers had no part in the plan and read only the requirements and the plan. They tried to break it by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. They recomputed the budgets and reported only faults that they could show with a failing case. Each finding was checked against the plan and the kit data, and the plan was then fixed.
+
+The tables give each failing case, its severity, the fix and the test or run that covers it. A name of the form ``+test=NAME`` is a run of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the FFT bank taken from bit 0 of the index, both operands of every butterfly with a span of 2 to 256 fall into one single-port bank (points 0 and 256 are both in bank 0). Eight of the nine stages then take 512 cycles, a frame takes about 5,500 cycles against 4,000, and 4 bands would need 105% of the engine.
+     - serious
+     - The bank is the XOR of all nine index bits and the word is i[8:1], with the same map in the window loader and the power pass.
+     - bank assertion in ``fft_engine``, ``FIGURE frame_cycles`` at most 4,000 in ``+test=workload``, ``+test=overrun``
+   * - DR-2
+     - A host link reset alone in mid-command leaves part of a packet in the core parser, and the next command completes it with wrong bytes. In mid-response the streamer carries on after release. A core reset alone in mid-command makes the parser read the tail of the host's packet as a header, and nothing brings a truncated packet back into step.
+     - serious
+     - ``host_rst_n`` is synchronized into the core and clears the parser and the streamer. After ``rst_n`` the chip sends a reset status packet before it raises ``host_rx_ready``. Packets carry a start byte, a length and a CRC, and an idle timeout abandons a stalled packet.
+     - ``+test=reset_core``, ``+test=reset_host``, ``+test=packets``
+   * - DR-3
+     - After power-up the scheduler starts at once, with a window table that is still random and frames built from history words never written, and the fitter trims the NCOs from them. After BIST every memory holds 0, so the fitter divides 0 by 0. The ADC FIFO overflows unseen while BIST runs, and BIST_EN can switch while port B writes are in flight.
+     - serious
+     - RUN (reset value 0) and WINDOW_VALID gate the data path. A band raises no request until 512 history samples have arrived after a reset, gap or BIST. A window whose power sums to 0 gives no fit and no trim. BIST starts only with RUN off and the data path idle, leaves idle cycles around each BIST_EN edge, and ends in a gap.
+     - ``+test=startup``, ``+test=bist``, ``+test=fit``
+   * - DR-4
+     - A host spectrum read that starts 200 cycles into a band's 512-cycle pass returns bins 0 to 199 of one frame and the rest of another. The fitter and the host also both need port A of the same accumulator.
+     - moderate
+     - One port A arbiter per accumulator (power pass, fitter, host). The freeze starts and ends at frame boundaries, frozen frames do not count toward K, and the idle bound of the accumulator allows for the 512-cycle pass.
+     - ``+test=spectrum_read``
+   * - DR-5
+     - One glitch on ``rev_marker`` shortens the measured period from 1,000 to 937.5 samples and moves a band by 87 bins. A marker missing for 1 ms reads as 7,250 samples, and samples lost to an ADC reset shorten the timing window.
+     - moderate
+     - Every marker interval is checked against the estimate within the tolerance register. A mismatch, timeout, gap or BIST restarts the window and sets MARKER_LOST, which holds the trim loop. The base increment changes only after a clean window.
+     - ``+test=marker``, ``+test=reset_adc``
+   * - DR-6
+     - With a fixed scaling of 1/2 in every FFT stage, noise at -40 dBFS sinks to the rounding floor of the stages (about 0.005 sigma per bin against about 0.5 LSB of rounding noise), while a full-scale tone uses only a quarter of the range.
+     - moderate
+     - Block floating point per frame, with twice the frame exponent added to the power shift.
+     - ``+test=dynamic``, against the model at -40 dBFS noise with sidebands and with a full-scale tone
+   * - DR-7
+     - The tier stack is 1,821 um tall before the middle band is added, while a core sized for 53% at 22 um2 a cell is 1,824 um. A 1,900 um core at that cell size would be only 48.8% full.
+     - serious
+     - The outline is fixed at RTL freeze from the measured cell area. Channel heights come from each region's area at about 40% density, and the sizing table gives area per unit. Tiers that do not fit are rearranged, and the utilization stays.
+     - floorplan check in CI (``flow/check_floorplan``), utilization and density per region from trial placement in runs/
+   * - DR-8
+     - An early clock tap of 0.3 ns on the macros plus 0.2 ns of OCV leaves 0.1 ns of the 0.6 ns skew for a gated tree of about 6,000 sinks fed from a corner pad. The plan also used 0.87 ns of macro input hold where the 512-word macros need 1.06 ns.
+     - serious
+     - The macros are clocked with their register groups. Their input hold is met with delay cells on about 1,150 functional and as many BIST inputs, counted in the area. Skew is 0.6 ns including OCV.
+     - clock insertion and skew script at the slow and fast corners (planned, first routed database), hold slack at both corners in sign-off
+   * - DR-9
+     - March C- on all eleven memories at once draws about 50 mW of SRAM power (63 mW with both ports of the two-port macros) against about 18 mW of SRAM power in the virus, so the signed-off IR map does not cover production test.
+     - moderate
+     - BIST runs in three groups of at most about 19 mW (FFT banks, then FIR line, window and accumulators, then histories) and takes about 15,400 cycles. The static drop of a BIST run is held to the same limit.
+     - ``+test=bist`` for the activity, BIST IR script (planned)
+   * - DR-10
+     - The east column, 181 um by 1,259 um, would hold 6,000 cells at 58% density before the clock tree and repair and about 70% after, against 25 to 36% in the channels.
+     - moderate
+     - The fitter and the revolution timer move to the middle band. The column keeps the host link, the packet engine and the register file.
+     - density per region from trial placement in runs/, floorplan check in CI
+
+Second review
+-------------
+
+The fixed plan was reviewed once more in the same way, and the four cases below were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - After the revolution period changed, every new interval was checked against the old estimate and failed, so the timer restarted for ever and never locked again.
+     - serious
+     - After every restart the first complete interval becomes the provisional estimate (specification, section "Revolution timer").
+     - ``+test=marker``
+   * - R2-2
+     - A core reset in mid-packet left the host and the chip without packet framing, because data bytes can take any value and no byte marked the start of a packet.
+     - serious
+     - A start byte is reserved in both directions, with escaping inside the body, and every receiver restarts at each start byte (interface note, section "Packets").
+     - ``+test=reset_core``, ``+test=packets``
+   * - R2-3
+     - The host link reset cleared core logic asynchronously, and could do so while the core was writing live registers or the window table.
+     - serious
+     - ``host_rst_n`` reaches the core only through a two-flop synchronizer and clears the parser and the streamer synchronously. The core does not read the receive FIFO while it is asserted.
+     - ``+test=reset_host``
+   * - R2-4
+     - Stopping and restarting a run let samples and frames from before the stop enter the new result.
+     - moderate
+     - RUNNING low is a gap, so every rising edge of RUN starts from empty state.
+     - ``+test=startup``
