@@ -1,0 +1,124 @@
+Kenema-SSP verification
+=======================
+
+Reference model and vectors
+---------------------------
+
+The reference model is plain Python 3 with numpy, written from the specification (section "Arithmetic") and the interface note without reference to the RTL. It follows each formula of the specification literally, so its results are meant to equal the chip's bit for bit. The testbench cannot run Python, so a generator turns the model's results into ``$readmemh`` files that the bench compares against.
+
+=========================  ==================================================================================
+File                       Contents
+=========================  ==================================================================================
+``model/kenema_model.py``  NCO tables and quarter-wave lookup, mixer, CIC, FIR, history, window, block
+                           floating point FFT, power and accumulation, fitter and trim loop, revolution timer,
+                           and ``StreamModel``, which runs a whole ADC stream through every band
+``model/packets.py``       packet framing, escapes, CRC-8, a receiving decoder, and command and response
+                           helpers
+``model/make_vectors.py``  stimulus streams, window table and expected values in ``tb/vectors/``
+``model/tests/``           pytest checks of the model against first principles, and of the committed vectors
+                           against the generator
+=========================  ==================================================================================
+
+The model works in ADC samples and history samples, never in core cycles. We leave everything that depends on the engine's schedule to the bench, which reads FRAME_END and picks the expected entry for it. ``StreamModel`` keeps TRIM at 0, because the trim depends on when each fit runs, and it models neither frozen frames nor the timeout of the packet receiver.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three points of the specification allow more than one implementation. We read them as below, and the RTL must read them the same way. The first two change the bits of every spectrum, and the third moves the sample at which the base increment changes.
+
+- The CIC integrators are in direct form. Within one sample the second integrator adds the first integrator's new value and the third adds the second's new value, so the integrator output of a sample already includes that sample. The combs are also in direct form, with zero state after a gap. A chain of registered integrators delays the data by two samples against the comb instant.
+- The increment that the NCO loads on a sample (the first after a gap, or a marker-edge sample) is the one by which the phase advances after that sample. The load on the edge that ends a clean window still takes the old BASE_INC, and the new value is loaded from the next edge on.
+- The first edge after a restart begins a window, and the window holds 2^m intervals, the provisional one included. The edge that ends a clean window begins the next window. An interval matches when it differs from the estimate by no more than the tolerance.
+
+We regenerate the FIR taps of the specification from their stated design in ``design_fir()``, and they match. Their sum is 32,772, not 32,768, because the taps are rounded after scaling, so the FIR's DC gain is 1.00012.
+
+Stimulus streams
+~~~~~~~~~~~~~~~~
+
+Every stream word holds the ADC sample in bits 13:0 and the marker bit in bit 14. Word 0 is the first sample that the chip takes after ``adc_rst_n`` rises (the interface note, section "ADC start"). The model takes bit 14 of word n as the synchronized marker bit that the revolution timer pairs with sample n. The bench must therefore drive ``rev_marker`` ahead of ``adc_data`` by however many ``adc_clk`` edges the capture path delays the marker more than the data.
+
+Every stream carries the same marker: the first rising edge at sample 100, then intervals of 299 and 302 samples in turn, each pulse 2 samples high. Every window of 16 intervals is 4,808 samples long, which gives REV_PERIOD = 76,928 (300.5 samples). The first clean window ends at sample 4,908, and the NCOs take the new base increment at the edge of sample 5,207.
+
+=========  =======================================================  ========  =============  ===========
+Stream     Signal                                                   Samples   FRAME_END      POWER_SHIFT
+=========  =======================================================  ========  =============  ===========
+workload   full-scale uniform noise, xorshift32 from seed           82,816    512 to 640     0
+           0x4B535001, top 14 bits of each state
+sideband   uniform noise of -100 to 100 from seed 0x4B535002, and   77,696    512 to 600     0
+           tones of amplitude 200 at (h - 0.15) and (h + 0.15)
+           times the revolution frequency, h = 1, 2 and 3
+tone       sine of amplitude 8,191 at twice the revolution          72,576    512 to 560     12
+           frequency plus 20.25 bins
+=========  =======================================================  ========  =============  ===========
+
+Each stream ends at the history sample that the last FRAME_END of its range counts, so no frame of a stream can fall outside its table. After the last word the bench stops the samples (by stopping ``adc_clk``) instead of asserting ``adc_rst_n`` or clearing RUN, because both are gaps.
+
+In the model, no FFT stage of any stream saturates and no expected word saturates. The frame exponent is 1 or 2 for the workload, 2 for the sidebands and 5 to 7 for the tone, which lands in bin 238 of band 0, bin 20 of band 1 and bin 314 of band 2.
+
+Register settings
+~~~~~~~~~~~~~~~~~
+
+The expected values assume these settings, written after ``rst_n`` and before ``adc_rst_n`` is released:
+
+- the window table from ``window_hann.hex``, all 32 blocks, then RUN
+- FIT_FRAMES = 1, so every frame is a whole integration and the accumulator holds exactly the frame whose FRAME_END the band reports
+- POWER_SHIFT as in the table above
+- the reset values of HARMONIC (h = b + 1), CENTRE_LOW, CENTRE_HIGH, FIT_CONFIG and REV_CONFIG
+- the trim loop off (LOOP_GAINS bit 16 clear, as at reset), so TRIM stays 0
+
+HOP is free, because the entries are indexed by FRAME_END. For the workload HOP must be below 60 at 3 bands to keep the frames back to back.
+
+Vector files
+~~~~~~~~~~~~
+
+Every file starts with the line ``// generated by model/make_vectors.py`` and then holds one hex word per line. N_BANDS is read from ``rtl/kenema_pkg.sv``.
+
+======================  ===========  ====================================================================
+File                    Word width   Contents
+======================  ===========  ====================================================================
+``window_hann.hex``     16 bits      w[0] to w[255] of a Hann window, sin^2(pi (n + 0.5) / 512) x 65536,
+                                     rounded and held below 65536. WINDOW_WRITE block k takes lines 8k to
+                                     8k + 7.
+``NAME_adc.hex``        16 bits      the stream
+``NAME_info.hex``       32 bits      48 words on the stream, in the table below
+``NAME_acc.hex``        32 bits      expected accumulator words, 32 bins for each band and FRAME_END
+``sideband_fit.hex``    32 bits      expected TUNE and CENTROIDS for each band and FRAME_END
+======================  ===========  ====================================================================
+
+=======  ====================================================================================
+Word     Contents of ``NAME_info.hex``
+=======  ====================================================================================
+0        number of samples in the stream
+1        FE_MIN, the first FRAME_END in the tables (512)
+2        FE_COUNT, the number of FRAME_END values in the tables
+3        bins compared per entry (32)
+4        POWER_SHIFT assumed by the expected words
+5        expected REV_PERIOD
+6        sample index of the edge that ends the first clean window
+7        sample index of the edge at which the NCOs first load the new base increment
+8 to 11  expected BASE_INC of bands 0 to 3 (0 where a band does not exist)
+12       expected tune of the stimulus in Q0.16 (0 where the stream has none)
+13       tolerance on TUNE[15:0] around word 12
+14       FIT_FRAMES assumed (1)
+15       sample index of the first marker edge
+16 + j   bin number compared in slot j, for j = 0 to 31
+=======  ====================================================================================
+
+The expected word of band b, FRAME_END F and slot j is at index ((b x FE_COUNT) + F - FE_MIN) x 32 + j of ``NAME_acc.hex``. In ``sideband_fit.hex`` the index is ((b x FE_COUNT) + F - FE_MIN) x 2, with the TUNE register (valid bit 16 set) first and the CENTROIDS register second. The workload compares bins (17 j) mod 512, the sideband stream the bins around both sidebands and eight bins of the noise floor, and the tone stream the bins around the tone in each band.
+
+The sideband tune is 0.15 by design (9,830 in Q0.16), and every fitted tune in the table lies within 33 of it (the generator stops otherwise). The model gives 9,830 or 9,831, with centroids near 479.28 and 32.72 bins against the exact 479.29 and 32.71.
+
+Running the model
+~~~~~~~~~~~~~~~~~
+
+``python3 model/make_vectors.py`` rewrites ``tb/vectors/`` in about 5 s, and ``python3 -m pytest model/tests`` runs the checks in about 7 s. The checks are:
+
+- the FIR taps against their design, and the Hann table against its formula
+- the NCO against the sine within its phase truncation, and its spurs below -80 dBc (the model gives -88.6 dBc)
+- the DC gain of the front end (1/2), the CIC impulse response against three boxcars of 32, and the FIR's DC gain and impulse response
+- the FFT against numpy for random inputs from 30 to 16,383 in amplitude, within 16 LSB rms at the final scale plus 5e-4 of the signal for the twiddle quantization, with no saturation
+- bin placement, the bank map of the butterfly operands, the twiddle table, power shift and saturation, and the first-write and saturating add of the accumulator
+- the fitter on a synthetic spectrum (centroids within 1/128 bin, tune within 2 LSB), the empty-window case and the wrap of the trim loop
+- the revolution timer with a constant and a fractional period, a glitch and a timeout, and the base increment taking effect at the next edge
+- CRC-8 known values ("123456789" gives 0xF4), escapes, and a decoder that recovers from truncated, corrupted and badly escaped packets
+- the whole sideband stream (tune within tolerance in every band), the full-scale tone (no FFT saturation, the tone in its bin) and the committed vectors against a fresh run of the generator
