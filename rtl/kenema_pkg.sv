@@ -67,6 +67,7 @@ package kenema_pkg;
   localparam logic [3:0] BAND_FIT_STATUS = 4'h7;
   localparam logic [3:0] BAND_FRAMES = 4'h8;
   localparam logic [3:0] BAND_OVERRUNS = 4'h9;
+  localparam logic [3:0] BAND_FRAME_END = 4'hA;
 
   localparam logic [31:0] CHIP_ID = 32'h4B53_5000; // "KSP" and a version byte, bands in [3:0]
 

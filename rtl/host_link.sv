@@ -1,0 +1,151 @@
+// Host link byte registers and the two link FIFOs between host_clk and the core clock.
+module host_link (
+  input  logic       host_clk,
+  input  logic       host_rst_n,         // pin
+  input  logic       rst_n_pin,          // raw core reset
+  input  logic       test_mode,
+  input  logic [7:0] host_rx_data,
+  input  logic       host_rx_valid,
+  output logic       host_rx_ready,
+  output logic [7:0] host_tx_data,
+  output logic       host_tx_valid,
+  input  logic       clk,                // ungated core clock
+  output logic [7:0] rx_byte,
+  output logic       rx_valid,
+  input  logic       rx_pop,
+  input  logic [7:0] tx_byte,
+  input  logic       tx_push,
+  output logic       tx_full,
+  output logic       link_reset
+);
+
+  localparam int DEPTH = 8;
+
+  logic             either_rst_n;
+  logic             host_side_rst_n;
+  logic             core_side_rst_n;
+  logic             link_up;
+
+  logic             rx_take;
+  logic             rx_take_q;
+  logic [7:0]       rx_byte_q;
+  logic [3:0]       rx_count;
+  logic [3:0]       rx_committed;
+  logic             link_open;
+  logic             link_open_next;
+
+  logic [7:0]       tx_rd_data;
+  logic             tx_rd_empty;
+  logic             rx_rd_empty;
+
+  // RESETS
+  // Both FIFO sides are reset by either pin, so neither keeps a stale pointer.
+  assign either_rst_n = host_rst_n & rst_n_pin;
+
+  reset_sync u_host_reset_sync (
+    .clk       (host_clk),
+    .rst_n_in  (either_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (host_side_rst_n)
+  );
+
+  reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (either_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_side_rst_n)
+  );
+
+  sync_2ff u_link_reset_sync (
+    .clk   (clk),
+    .rst_n (host_rst_n),
+    .d     (1'b1),
+    .q     (link_up)
+  );
+
+  assign link_reset = ~link_up;
+
+  // HOST RECEIVE REGISTERS
+  assign rx_take = host_rx_valid & host_rx_ready;
+
+  always_ff @(posedge host_clk or negedge host_side_rst_n) begin
+    if (!host_side_rst_n) begin
+      rx_take_q <= 1'b0;
+      rx_byte_q <= '0;
+    end else begin
+      rx_take_q <= rx_take;
+      if (rx_take) begin
+        rx_byte_q <= host_rx_data;
+      end
+    end
+  end
+
+  // Ready is a flop, so it must leave room for the byte in rx_byte_q,
+  // the byte taken at this edge and one more taken at the next.
+  assign rx_committed = rx_count + {3'b000, rx_take_q} + {3'b000, rx_take};
+
+  // The link opens once the reset status packet has started to leave.
+  assign link_open_next = link_open | host_tx_valid;
+
+  always_ff @(posedge host_clk or negedge host_side_rst_n) begin
+    if (!host_side_rst_n) begin
+      link_open <= 1'b0;
+      host_rx_ready <= 1'b0;
+    end else begin
+      link_open <= link_open_next;
+      host_rx_ready <= link_open_next & (rx_committed < 4'(DEPTH));
+    end
+  end
+
+  // HOST TO CORE FIFO
+  async_fifo #(
+    .WIDTH (8),
+    .DEPTH (DEPTH)
+  ) u_rx_fifo (
+    .wr_clk   (host_clk),
+    .wr_rst_n (host_side_rst_n),
+    .wr_en    (rx_take_q),
+    .wr_data  (rx_byte_q),
+    .wr_full  (),
+    .wr_count (rx_count),
+    .rd_clk   (clk),
+    .rd_rst_n (core_side_rst_n),
+    .rd_en    (rx_pop),
+    .rd_data  (rx_byte),
+    .rd_empty (rx_rd_empty)
+  );
+
+  assign rx_valid = ~rx_rd_empty;
+
+  // CORE TO HOST FIFO
+  async_fifo #(
+    .WIDTH (8),
+    .DEPTH (DEPTH)
+  ) u_tx_fifo (
+    .wr_clk   (clk),
+    .wr_rst_n (core_side_rst_n),
+    .wr_en    (tx_push),
+    .wr_data  (tx_byte),
+    .wr_full  (tx_full),
+    .wr_count (),
+    .rd_clk   (host_clk),
+    .rd_rst_n (host_side_rst_n),
+    .rd_en    (1'b1),
+    .rd_data  (tx_rd_data),
+    .rd_empty (tx_rd_empty)
+  );
+
+  // HOST TRANSMIT REGISTERS
+  always_ff @(posedge host_clk or negedge host_side_rst_n) begin
+    if (!host_side_rst_n) begin
+      host_tx_valid <= 1'b0;
+      host_tx_data <= '0;
+    end else begin
+      host_tx_valid <= ~tx_rd_empty;
+      if (!tx_rd_empty) begin
+        host_tx_data <= tx_rd_data;
+      end
+    end
+  end
+
+endmodule
