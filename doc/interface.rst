@@ -162,3 +162,5 @@ ADC start
 ---------
 
 The first sample that the chip takes after adc_rst_n rises is fixed, so a test can align its stimulus with the chip. When adc_rst_n rises between two rising edges of adc_clk, the first of those edges after the rise is edge 0. The sample on adc_data at edge 2 is the first that enters the chip, and every later edge gives the next sample. If RUNNING is otherwise met, that first sample is also the first sample after the gap for the band front ends and the revolution timer.
+
+The marker passes two synchronizer flops while the data passes one register, so the marker bit that goes with the sample of edge k is the level of rev_marker at edge k - 1. For the first sample (edge 2) it is the level at edge 1.

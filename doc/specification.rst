@@ -33,7 +33,7 @@ The FIR has 32 real taps with h[31 - k] = h[k]. The first sixteen are:
 
     -52, -36, 9, 96, 202, 244, 117, -229, -699, -1027, -864, 60, 1754, 3887, 5866, 7058
 
-They come from a Hamming-windowed sinc with a cutoff of 0.11 of the input rate, scaled to a sum of 32,768 and rounded. The band's CIC outputs are numbered c = 1, 2 and so on from the gap. After input c, when c is a multiple of 4 and at least 32, the FIR produces ``y = sat16((sum(h[k] * x[c - k], k = 0..31) + 16384) >>> 15)`` for I and Q separately. That output is the band's next history sample.
+They come from a Hamming-windowed sinc with a cutoff of 0.11 of the input rate, scaled to a sum of 32,768 and rounded, after which they sum to 32,772. The band's CIC outputs are numbered c = 1, 2 and so on from the gap. After input c, when c is a multiple of 4 and at least 32, the FIR produces ``y = sat16((sum(h[k] * x[c - k], k = 0..31) + 16384) >>> 15)`` for I and Q separately. That output is the band's next history sample.
 
 History and window
 ~~~~~~~~~~~~~~~~~~
@@ -80,7 +80,7 @@ When the trim loop is on and MARKER_LOST is clear, the loop filter updates ``err
 Revolution timer
 ~~~~~~~~~~~~~~~~
 
-The timer counts ADC samples and sees a marker edge where the synchronized marker bit of a sample is 1 and that of the sample before is 0. A timing window is 2^m marker intervals (REV_CONFIG). After a restart, the first complete interval becomes the provisional estimate, and each later interval of that window must lie within the tolerance of it. After a clean window, every interval of the next window is checked against the published period, rounded to whole samples. A restart happens on a mismatch, on a timeout (no edge within the estimate plus the tolerance, or within 65,535 samples while there is no estimate), on a gap and on BIST. It sets MARKER_LOST and discards the window, and the edge that ended a mismatched interval begins the next window. At the end of a clean window of total length T samples, ``REV_PERIOD = (T << 8) >> m``, MARKER_LOST is cleared and every band's ``BASE_INC = (h * floor(2^40 / REV_PERIOD)) mod 2^32``. The base increment changes only then.
+The timer counts ADC samples and sees a marker edge where the synchronized marker bit of a sample is 1 and that of the sample before is 0. A timing window is 2^m marker intervals (REV_CONFIG). After a restart, the first complete interval becomes the provisional estimate, and each later interval of that window must lie within the tolerance of it. After a clean window, every interval of the next window is checked against the published period, rounded to whole samples. A restart happens on a mismatch, on a timeout (no edge within the estimate plus the tolerance, or within 65,535 samples while there is no estimate), on a gap and on BIST. It sets MARKER_LOST and discards the window, and the edge that ended a mismatched interval begins the next window. At the end of a clean window of total length T samples, ``REV_PERIOD = (T << 8) >> m``, MARKER_LOST is cleared and every band's ``BASE_INC = (h * floor(2^40 / REV_PERIOD)) mod 2^32``. The base increment changes only then. The division and the products take about 60 core cycles after the edge that ends the window, so for revolution periods above 64 samples the new value is in place for the next marker edge, where the NCOs load it.
 
 Units
 -----
