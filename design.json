@@ -79,7 +79,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_adc",
+      "+test=startup",
+      "+test=bist",
+      "+test=spectrum_read",
+      "+test=marker",
+      "+test=dynamic",
+      "+test=packets",
+      "+test=overrun",
+      "+test=fit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,6 +95,10 @@ module kenema_core
   logic                             fit_rd_valid;
   logic [31:0]                      fit_rd_data;
 
+  logic                             running;
+  logic                             clear;
+  logic                             cleared;
+
   // MEMORY BIST BUNDLE
   logic                             bist_busy;
   logic                             bist_done;
@@ -291,10 +295,6 @@ module kenema_core
   // RUN CONTROL
   // The data path runs only with RUN set, a full window table, the ADC out of
   // reset and BIST idle. Anything else is a gap, applied as a registered clear.
-  logic running;
-  logic clear;
-  logic cleared;
-
   assign running = run & window_valid & ~adc_in_reset & ~bist_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -326,7 +326,7 @@ module kenema_core
   assign clear_edge = clear & ~cleared;
   assign datapath_enable = gates_open | running | clear_edge;
   assign memory_enable = datapath_enable | bist_busy;
-  assign frame_enable = memory_enable | ~datapath_idle | spec_active | fitter_busy | (|fit_req);
+  assign frame_enable = memory_enable | ~datapath_idle | spec_active | win_we | fitter_busy | (|fit_req);
   assign fitter_enable = gates_open | clear_edge | fitter_busy | (|fit_req);
 
   for (genvar b = 0; b < N_BANDS; b++) begin : g_frontend_gate
@@ -496,12 +496,12 @@ module kenema_core
   logic        load_start;
   logic [1:0]  load_band;
   logic        load_done;
-  logic        load_near;
-  logic        load_we;
-  logic [8:0]  load_index;
-  logic [31:0] load_data;
+  logic        window_point_valid;
+  logic [8:0]  window_index;
+  logic [15:0] window_re;
+  logic [16:0] window_difference;
+  logic [15:0] window_weight;
   logic        fft_start;
-  logic        fft_busy;
   logic        fft_done;
   logic [3:0]  fft_exponent;
   logic        pass_start;
@@ -520,6 +520,7 @@ module kenema_core
     .hist_written   (hist_written),
     .hist_full      (hist_full),
     .hist_count     (hist_count),
+    .fit_req        (fit_req),
     .fitter_busy    (fitter_busy),
     .load_start     (load_start),
     .load_band      (load_band),
@@ -537,55 +538,56 @@ module kenema_core
   );
 
   window_loader u_window_loader (
-    .clk              (frame_clk),
-    .rst_n            (core_rst_n),
-    .clear            (clear),
-    .load_start       (load_start),
-    .load_band        (load_band),
-    .load_done        (load_done),
-    .load_near        (load_near),
-    .hist_written     (hist_written),
-    .hist_rd_req      (hist_rd_req),
-    .hist_rd_band     (hist_rd_band),
-    .hist_rd_addr     (hist_rd_addr),
-    .hist_rd_gnt      (hist_rd_gnt),
-    .hist_rd_valid    (hist_rd_valid),
-    .hist_rd_data     (hist_rd_data),
-    .win_we           (win_we),
-    .win_addr         (win_addr),
-    .win_data         (win_data),
-    .load_we          (load_we),
-    .load_index       (load_index),
-    .load_data        (load_data),
-    .bist_select      (bist_select_window),
-    .bist_write       (bist_write),
-    .bist_read        (bist_read),
-    .bist_addr        (bist_addr[7:0]),
-    .bist_data        (bist_data),
-    .bist_dout_window (bist_dout_window)
+    .clk               (frame_clk),
+    .rst_n             (core_rst_n),
+    .clear             (clear),
+    .load_start        (load_start),
+    .load_band         (load_band),
+    .hist_written      (hist_written),
+    .hist_rd_req       (hist_rd_req),
+    .hist_rd_band      (hist_rd_band),
+    .hist_rd_addr      (hist_rd_addr),
+    .hist_rd_gnt       (hist_rd_gnt),
+    .hist_rd_valid     (hist_rd_valid),
+    .hist_rd_data      (hist_rd_data),
+    .win_we            (win_we),
+    .win_addr          (win_addr),
+    .win_data          (win_data),
+    .window_valid      (window_point_valid),
+    .window_index      (window_index),
+    .window_re         (window_re),
+    .window_difference (window_difference),
+    .window_weight     (window_weight),
+    .bist_select       (bist_select_window),
+    .bist_write        (bist_write),
+    .bist_read         (bist_read),
+    .bist_addr         (bist_addr[7:0]),
+    .bist_data         (bist_data),
+    .bist_dout_window  (bist_dout_window)
   );
 
   fft_engine u_fft_engine (
-    .clk            (frame_clk),
-    .rst_n          (core_rst_n),
-    .clear          (clear),
-    .fft_start      (fft_start),
-    .load_near      (load_near),
-    .fft_busy       (fft_busy),
-    .fft_done       (fft_done),
-    .fft_exponent   (fft_exponent),
-    .load_we        (load_we),
-    .load_index     (load_index),
-    .load_data      (load_data),
-    .power_rd_req   (power_rd_req),
-    .power_rd_index (power_rd_index),
-    .power_rd_data  (power_rd_data),
-    .bist_select    (bist_select_fft),
-    .bist_write     (bist_write),
-    .bist_read      (bist_read),
-    .bist_addr      (bist_addr[7:0]),
-    .bist_data      (bist_data),
-    .bist_dout_fft  (bist_dout_fft)
+    .clk               (frame_clk),
+    .rst_n             (core_rst_n),
+    .clear             (clear),
+    .load_done         (load_done),
+    .fft_start         (fft_start),
+    .fft_done          (fft_done),
+    .fft_exponent      (fft_exponent),
+    .window_valid      (window_point_valid),
+    .window_index      (window_index),
+    .window_re         (window_re),
+    .window_difference (window_difference),
+    .window_weight     (window_weight),
+    .power_rd_req      (power_rd_req),
+    .power_rd_index    (power_rd_index),
+    .power_rd_data     (power_rd_data),
+    .bist_select       (bist_select_fft),
+    .bist_write        (bist_write),
+    .bist_read         (bist_read),
+    .bist_addr         (bist_addr[7:0]),
+    .bist_data         (bist_data),
+    .bist_dout_fft     (bist_dout_fft)
   );
 
   power_accumulator u_power_accumulator (
