@@ -1,0 +1,144 @@
+# PATHS
+FLOW_DIR := flow
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_THREADS := 4
+
+export FLOW_DIR
+export BUILD_DIR = $(FLOW_BUILD)
+export CORE_PERIOD_PS := 8695
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
+
+FLOW_TCL := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sizing.tcl $(FLOW_DIR)/session.tcl
+FLOW_PYTHON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sizing.tcl $(FLOW_DIR)/flow_settings.py
+
+# A stage reruns only when the content of its inputs changes: its stamp is rewritten only when the
+# hash of those inputs differs from the one stored.
+define stamp
+	@mkdir -p $(dir $@) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# OpenROAD's Python does not stop on a failed script, so its log is kept and shown on failure.
+define python_stage
+	$(OPENROAD_PYTHON) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+endef
+
+.PHONY: synth floorplan place flow-ci flow-check flow-check-cases flow-congestion flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/synth_units.json
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUILD)/reports/density.txt \
+  $(FLOW_BUILD)/place.png
+
+flow-ci: place flow-check flow-check-cases
+
+# SYNTHESIS
+$(FLOW_BUILD)/stamps/synth: $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/settings.tcl FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth
+	RTL_FILES="$(FLOW_RTL)" yosys -q -l $(FLOW_BUILD)/logs/1_synth.log -c $(FLOW_DIR)/synth.tcl
+
+$(FLOW_BUILD)/stamps/units: $(FLOW_BUILD)/synth.v $(FLOW_DIR)/unit_report.py FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/reports/synth_units.json: $(FLOW_BUILD)/stamps/units
+	python3 $(FLOW_DIR)/unit_report.py $(FLOW_BUILD)/reports > $(FLOW_BUILD)/reports/synth_units.txt
+
+# FLOORPLAN
+$(FLOW_BUILD)/stamps/netlist: $(FLOW_BUILD)/synth.v $(FLOW_DIR)/netlist.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/2_1_netlist.odb: $(FLOW_BUILD)/stamps/netlist
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/2_1_netlist.log $(FLOW_DIR)/netlist.tcl
+
+$(FLOW_BUILD)/stamps/pads: $(FLOW_BUILD)/2_1_netlist.odb $(FLOW_DIR)/pad_ring.py $(FLOW_PYTHON) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/2_2_pads.odb: $(FLOW_BUILD)/stamps/pads
+	$(call python_stage,$(FLOW_DIR)/pad_ring.py,$(FLOW_BUILD)/logs/2_2_pads.log)
+
+$(FLOW_BUILD)/stamps/macros: $(FLOW_BUILD)/2_2_pads.odb $(FLOW_DIR)/macro_tiers.py $(FLOW_PYTHON) $(FLOW_BUILD)/reports/synth_units.json FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/2_3_macros.odb: $(FLOW_BUILD)/stamps/macros
+	$(call python_stage,$(FLOW_DIR)/macro_tiers.py,$(FLOW_BUILD)/logs/2_3_macros.log)
+
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/2_3_macros.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/2_4_floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+# PLACEMENT
+$(FLOW_BUILD)/stamps/global: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_TCL) constraints/func.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/stamps/global
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_1_global.log $(FLOW_DIR)/place.tcl
+
+$(FLOW_BUILD)/stamps/scan: $(FLOW_BUILD)/3_1_global.odb $(FLOW_DIR)/scan_chains.py $(FLOW_PYTHON) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/3_2_scan.odb: $(FLOW_BUILD)/stamps/scan
+	$(call python_stage,$(FLOW_DIR)/scan_chains.py,$(FLOW_BUILD)/logs/3_2_scan.log)
+
+$(FLOW_BUILD)/stamps/repair: $(FLOW_BUILD)/3_2_scan.odb $(FLOW_DIR)/repair.tcl $(FLOW_TCL) constraints/func.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/stamps/repair
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_3_repair.log $(FLOW_DIR)/repair.tcl
+
+# PLACED REPORTS
+# A constraint that matches nothing is only a warning to OpenSTA, so the log is searched for one.
+$(FLOW_BUILD)/stamps/timing: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/timing_report.tcl $(FLOW_TCL) $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/reports/timing_func.txt: $(FLOW_BUILD)/stamps/timing
+	for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD) -log $(FLOW_BUILD)/logs/3_4_timing_$$mode.log $(FLOW_DIR)/timing_report.tcl || exit 1; \
+	  if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(FLOW_BUILD)/logs/3_4_timing_$$mode.log; then \
+	    echo "constraints/$$mode.sdc names something that is not in the design"; exit 1; fi; \
+	done
+
+$(FLOW_BUILD)/stamps/density: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/density.py $(FLOW_PYTHON) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/reports/density.txt: $(FLOW_BUILD)/stamps/density
+	$(call python_stage,$(FLOW_DIR)/density.py,$(FLOW_BUILD)/logs/3_5_density.log)
+
+# A trial global route takes about four minutes, so it stays out of CI.
+$(FLOW_BUILD)/stamps/congestion: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/congestion.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/reports/congestion.txt: $(FLOW_BUILD)/stamps/congestion
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_6_congestion.log $(FLOW_DIR)/congestion.tcl
+	sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_BUILD)/logs/3_6_congestion.log > $@
+
+flow-congestion: $(FLOW_BUILD)/reports/congestion.txt
+
+$(FLOW_BUILD)/stamps/picture: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/layout_image.py FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/picture
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(FLOW_BUILD)/place.def -rd image=$@ \
+	  -rd lefs="$$(sed -n 1p $(FLOW_BUILD)/reports/views.txt)" -rd gds="$$(sed -n 2p $(FLOW_BUILD)/reports/views.txt)" \
+	  -r $(FLOW_DIR)/layout_image.py > $(FLOW_BUILD)/logs/3_7_picture.log 2>&1
+	test -s $@
+
+# FLOORPLAN CHECK
+# The floorplan check passes on the placed design and rejects every spoiled copy in tests/cases.
+flow-check: $(FLOW_BUILD)/place.odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py $(FLOW_BUILD)/place.odb
+
+flow-check-cases: $(FLOW_BUILD)/place.odb
+	python3 $(FLOW_DIR)/check_cases.py $(FLOW_BUILD)/place.odb tests/cases
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

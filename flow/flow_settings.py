@@ -1,0 +1,103 @@
+import os
+import re
+from pathlib import Path
+
+FLOW_DIR = Path(os.environ.get("FLOW_DIR", Path(__file__).parent))
+BUILD_DIR = Path(os.environ.get("BUILD_DIR", "build/flow"))
+
+
+def tcl_settings(*names):
+    """Plain 'set NAME VALUE' lines of the flow's Tcl settings files, as strings or lists."""
+    values = {}
+    for name in names or ("settings.tcl", "sizing.tcl"):
+        text = (FLOW_DIR / name).read_text()
+        for key, value in re.findall(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", text, re.M):
+            values[key] = value[1:-1].split() if value.startswith("{") else value
+    return values
+
+
+def matches(name, pattern):
+    """Whether an instance name fits a pattern in which only * is special, so that [0] is literal."""
+    expression = ".*".join(re.escape(part) for part in pattern.split("*"))
+    return re.fullmatch(expression, name.replace("\\", "")) is not None
+
+
+def bus(name, high, low):
+    step = -1 if high > low else 1
+    return [f"{name}[{i}]" for i in range(high, low + step, step)]
+
+
+# PAD RING
+# North and south edges run from west to east, east and west edges from south to north. A signal pad
+# is named by its top-level port, a supply pad by its net.
+PAD_EDGES = {
+    "south": ["adc_rst_n", "rev_marker", "VDD", "VSS", *bus("adc_data", 13, 7), "adc_clk",
+              *bus("adc_data", 6, 0), "VDD", "VSS", "IOVDD", "IOVSS"],
+    "east": ["host_tx_valid", *bus("host_tx_data", 0, 7), "host_rx_ready", "VSS", "host_clk", "VDD",
+             "host_rst_n", "host_rx_valid", *bus("host_rx_data", 0, 7)],
+    "north": ["core_clk", "rst_n", "test_mode", "scan_en", *bus("scan_in", 0, 3), "VDD", "VSS", "IOVDD",
+              "IOVSS", "VDD", "VSS", "IOVDD", "IOVSS"],
+    "west": ["IOVDD", "IOVSS", "VDD", "VSS", "IOVDD", "IOVSS", *bus("scan_out", 3, 0)],
+}
+
+SUPPLY_PAD_MASTERS = {
+    "VDD": "sg13g2_IOPadVdd",
+    "VSS": "sg13g2_IOPadVss",
+    "IOVDD": "sg13g2_IOPadIOVdd",
+    "IOVSS": "sg13g2_IOPadIOVss",
+}
+SIGNAL_PAD_MASTERS = ("sg13g2_IOPadIn", "sg13g2_IOPadOut16mA")
+
+# MACRO TIERS
+# Tiers run from north to south. Within a tier the macros run from west to east, and each row gives an
+# instance name pattern, the master and the orientation. R0 puts the pins on the south edge, MX on the
+# north edge, so that each tier faces its channel.
+MACRO_TIERS = [
+    [("*.u_fft_bank2.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
+     ("*.u_fft_bank3.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
+     ("*.g_band[0].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "R0")],
+    [("*.u_fft_bank0.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX"),
+     ("*.u_fft_bank1.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX"),
+     ("*.g_band[1].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "MX")],
+    [("*.u_window.u_macro", "RM_IHPSG13_1P_256x16_c2_bm_bist", "R0"),
+     ("*.u_fir_line.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
+     ("*.g_band[2].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "R0")],
+    [("*.u_history0.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX"),
+     ("*.u_history1.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX")],
+]
+
+# LOGIC REGIONS
+# Each unit's synthesized area decides the height of the channel or strip that holds it.
+UNIT_REGIONS = {
+    "fft_engine": "north_channel",
+    "power_accumulator": "north_channel",
+    "frame_scheduler": "middle_band",
+    "tune_fitter": "middle_band",
+    "revolution_timer": "middle_band",
+    "mbist_controller": "middle_band",
+    "fir_decimator": "south_channel",
+    "window_loader": "south_channel",
+    "history_writer": "south_channel",
+    "adc_capture": "south_strip",
+    "band_frontend": "south_strip",
+    "packet_engine": "east_column",
+    "register_file": "east_column",
+    "host_link": "east_column",
+    "kenema_core": "anywhere",
+    "clock_gate": "anywhere",
+    "clock_mux": "anywhere",
+    "reset_sync": "anywhere",
+}
+REGION_DENSITY = 0.40
+
+# Least sizes, halos included, where a region's own area asks for less: the clock corner in the
+# northwest and the host column in the east.
+CLOCK_CORNER_WIDTH = 160.0
+EAST_COLUMN_WIDTH = 140.0
+MACRO_SIDE_GAP = 20.0
+HISTORY_GAP = 250.0
+
+# SCAN
+# The first flop of every synchronizer, by the register name that both synchronizer modules use.
+SYNCHRONIZER_FIRST_STAGE = "*_sync.stage1*"
+SCAN_BAND_HEIGHT = 60.0

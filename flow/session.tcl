@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/sizing.tcl
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+# Every stage after the netlist opens its database with the slow corner and the kit's wire model.
+proc open_stage {odb} {
+  global slow_libs platform dont_use_cells
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_db $odb
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+}

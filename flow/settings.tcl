@@ -1,0 +1,41 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+  lappend cell_lefs $sram_dir/lef/$master.lef
+}
+
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# RUN
+set threads 4
+set top kenema
+
+# FLOORPLAN
+set site CoreSite
+set utilization 0.53
+set macro_halo 40.0
+set macro_orientations {R0 MX}
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 4
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
