@@ -52,16 +52,24 @@ SIGNAL_PAD_MASTERS = ("sg13g2_IOPadIn", "sg13g2_IOPadOut16mA")
 # Tiers run from north to south. Within a tier the macros run from west to east, and each row gives an
 # instance name pattern, the master and the orientation. R0 puts the pins on the south edge, MX on the
 # north edge, so that each tier faces its channel.
+N_BANDS = int(re.search(r"N_BANDS = (\d+);", (FLOW_DIR.parent / "rtl" / "kenema_pkg.sv").read_text()).group(1))
+
+
+def accumulator(band, orientation):
+    return (f"*.g_band[{band}].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", orientation)
+
+
+# Accumulators 0 and 1 close the two north tiers; any further band's accumulator joins tier 3.
 MACRO_TIERS = [
     [("*.u_fft_bank2.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
      ("*.u_fft_bank3.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
-     ("*.g_band[0].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "R0")],
+     accumulator(0, "R0")],
     [("*.u_fft_bank0.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX"),
      ("*.u_fft_bank1.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX"),
-     ("*.g_band[1].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "MX")],
+     accumulator(1, "MX")],
     [("*.u_window.u_macro", "RM_IHPSG13_1P_256x16_c2_bm_bist", "R0"),
      ("*.u_fir_line.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
-     ("*.g_band[2].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", "R0")],
+     *[accumulator(band, "R0") for band in range(2, N_BANDS)]],
     [("*.u_history0.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX"),
      ("*.u_history1.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX")],
 ]

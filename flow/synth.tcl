@@ -30,7 +30,7 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # GENERIC SYNTHESIS PER MODULE
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
+synth -top $top -booth -noabc
 
 # MAP PER MODULE
 dfflibmap {*}$liberty_args {*}$dont_use_args
@@ -44,8 +44,9 @@ puts $constraint_file "set_driving_cell sg13g2_buf_4"
 puts $constraint_file "set_load 6.0"
 close $constraint_file
 
-# The stock area script maps slower logic here, so ABC maps for delay at the core clock period.
-abc -script $::env(FLOW_DIR)/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)
+# ABC maps with its own script and the core period as its delay target. A delay-first
+# script gave about half as many cells again, on units that had over 1 ns of slack with it.
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)
 
 opt_clean -purge
 

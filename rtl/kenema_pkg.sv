@@ -2,7 +2,7 @@
 package kenema_pkg;
 
   // SIZING
-  localparam int N_BANDS = 3;             // harmonic bands, 2 to 4
+  localparam int N_BANDS = 2;             // harmonic bands, 2 to 4
   localparam int N_MEMORIES = 8 + N_BANDS; // four FFT banks, FIR line, window, accumulators, two histories
   localparam int FFT_POINTS = 512;
   localparam int HISTORY_WORDS = 512;

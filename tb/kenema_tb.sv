@@ -1228,7 +1228,7 @@ module kenema_tb;
     wait_us(20.0);
 
     // mid-response and mid-command at once
-    link.send_spectrum_read(2, 0, 512);
+    link.send_spectrum_read(N_BANDS - 1, 0, 512);
     link.wait_received(link.received + 200);
     link.send_reg_write(ADDR_HOP, 32'd40);
     link.wait_taken(link.taken + 3);
@@ -1449,11 +1449,11 @@ module kenema_tb;
     else begin
       // reads early in, in the middle of and late in a pass, with the fitter on the same band
       waited = 0;
-      read_at(time_1 + spacing - 480.0 * core_period, 2, 0, 128, "read early in a pass");
+      read_at(time_1 + spacing - 480.0 * core_period, 2 % N_BANDS, 0, 128, "read early in a pass");
       waited += spectrum_waited;
-      read_at(time_0 + 3.0 * spacing - 360.0 * core_period, 0, 448, 128, "read in the middle of a pass");
+      read_at(time_0 + 3.0 * spacing - 360.0 * core_period, 3 % N_BANDS, 448, 128, "read in the middle of a pass");
       waited += spectrum_waited;
-      read_at(time_1 + 3.0 * spacing - 240.0 * core_period, 1, 256, 128, "read late in a pass");
+      read_at(time_1 + 3.0 * spacing - 240.0 * core_period, 4 % N_BANDS, 256, 128, "read late in a pass");
       waited += spectrum_waited;
       if (waited == 0)
         fail("no read met a pass of its band");
@@ -1881,6 +1881,8 @@ module kenema_tb;
         continue;
       end
       index = ((b * fe_count) + frame_end - fe_min) * 2;
+      note($sformatf("band %0d first fit at FRAME_END %0d: TUNE 0x%05h, CENTROIDS 0x%08h, TRIM 0x%08h", b, frame_end,
+                     tune[b], centroids[b], trim[b]));
       if (tune[b] !== expected_fit[index] || centroids[b] !== expected_fit[index + 1])
         fail($sformatf("band %0d first fit at FRAME_END %0d: TUNE 0x%05h CENTROIDS 0x%08h, model 0x%05h 0x%08h",
                        b, frame_end, tune[b], centroids[b], expected_fit[index], expected_fit[index + 1]));
