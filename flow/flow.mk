@@ -38,7 +38,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUIL
 flow-ci: place flow-check flow-check-cases
 
 # SYNTHESIS
-$(FLOW_BUILD)/stamps/synth: $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.tcl FORCE
+$(FLOW_BUILD)/stamps/synth: $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/settings.tcl FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth

@@ -53,13 +53,19 @@ SIGNAL_PAD_MASTERS = ("sg13g2_IOPadIn", "sg13g2_IOPadOut16mA")
 # instance name pattern, the master and the orientation. R0 puts the pins on the south edge, MX on the
 # north edge, so that each tier faces its channel.
 N_BANDS = int(re.search(r"N_BANDS = (\d+);", (FLOW_DIR.parent / "rtl" / "kenema_pkg.sv").read_text()).group(1))
+N_HISTORIES = (N_BANDS + 1) // 2
 
 
 def accumulator(band, orientation):
     return (f"*.g_band[{band}].u_accumulator.u_macro", "RM_IHPSG13_2P_512x32_c2_bm_bist", orientation)
 
 
+def history(index):
+    return (f"*.u_history{index}.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX")
+
+
 # Accumulators 0 and 1 close the two north tiers; any further band's accumulator joins tier 3.
+# Tier 4 holds one history per two bands, so the second one appears at three bands.
 MACRO_TIERS = [
     [("*.u_fft_bank2.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
      ("*.u_fft_bank3.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
@@ -70,8 +76,7 @@ MACRO_TIERS = [
     [("*.u_window.u_macro", "RM_IHPSG13_1P_256x16_c2_bm_bist", "R0"),
      ("*.u_fir_line.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0"),
      *[accumulator(band, "R0") for band in range(2, N_BANDS)]],
-    [("*.u_history0.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX"),
-     ("*.u_history1.u_macro", "RM_IHPSG13_1P_512x64_c2_bm_bist", "MX")],
+    [history(index) for index in range(N_HISTORIES)],
 ]
 
 # LOGIC REGIONS
@@ -103,7 +108,9 @@ REGION_DENSITY = 0.40
 CLOCK_CORNER_WIDTH = 160.0
 EAST_COLUMN_WIDTH = 140.0
 MACRO_SIDE_GAP = 20.0
-HISTORY_GAP = 250.0
+# The front ends reach the FIR through the gap between the histories: 34 signals at two bands, plus
+# the clock and the south strip's share of the grid, so 200 um is ample.
+HISTORY_GAP = 200.0
 
 # SCAN
 # The first flop of every synchronizer, by the register name that both synchronizer modules use.

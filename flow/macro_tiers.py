@@ -60,10 +60,20 @@ for region, area in region_area.items():
 
 # CHANNEL HEIGHTS
 # The height left by the four tiers and their halos is shared out in proportion to what each band
-# needs, so that all bands come out at one density. The east column stands beside tiers 1 to 3.
+# needs, so that all bands come out at one density. The east column stands beside tiers 2 and 3.
 halo_rows = {"north_channel": 2, "middle_band": 2, "south_channel": 2, "south_strip": 1}
+
+# A single history leaves tier 4 free east of it. The east column then runs down through the east
+# end of tier 4, and the south strip logic fills the rest, so the strip itself needs that much less
+# height.
+single_history = len(tiers[3]) == 1
+
 east_width = EAST_COLUMN_WIDTH
 for _ in range(3):
+    beside_history = 0.0
+    if single_history:
+        beside_width = core_width - size(tiers[3][0][0])[0] - halo - east_width
+        beside_history = beside_width * tier_heights[3] / core_width
     band_width = core_width - east_width - halo
     need = {
         "north_channel": region_area["north_channel"] / band_width,
@@ -71,10 +81,11 @@ for _ in range(3):
         "south_channel": region_area["south_channel"] / band_width,
         "south_strip": region_area["south_strip"] / core_width,
     }
-    free = core_height - sum(tier_heights) - halo * sum(halo_rows.values())
+    free = core_height - sum(tier_heights) - halo * sum(halo_rows.values()) + beside_history
     scale = free / sum(need.values())
     height = {region: value * scale + halo * halo_rows[region] for region, value in need.items()}
-    column_height = core_height - tier_heights[3] - height["south_strip"]
+    height["south_strip"] -= beside_history
+    column_height = core_height - height["south_strip"] - (0.0 if single_history else tier_heights[3])
     east_width = max(EAST_COLUMN_WIDTH, region_area["east_column"] / column_height + halo)
 east_width = round(east_width / column) * column
 
@@ -89,12 +100,13 @@ def snap(value, pitch):
 
 
 # X POSITIONS
-# Tiers 1 to 3 are packed westward from the east column, except that the window and FIR line macros
-# start at the west edge. The histories stand at the two edges of the core, with the front end gap
-# between them.
+# Tier 1 is packed westward from the east edge of the core, so that the clock corner keeps its width
+# at two bands, and tiers 2 and 3 from the east column. The window and FIR line macros start at the
+# west edge. The histories stand at the two edges of the core, with the front end gap
+# between them. A single history stands at the west edge.
 x_positions = {}
 for index, tier in enumerate(tiers):
-    right_edge = core_width - east_width if index < 3 else core_width
+    right_edge = core_width - east_width if index in (1, 2) else core_width
     if index == 2:
         x = 0.0
         for inst, _ in tier[:-1]:
@@ -114,12 +126,17 @@ for index, tier in enumerate(tiers):
         x_positions[inst.getName()] = x
         x = x - MACRO_SIDE_GAP
 
+for index, tier in enumerate(tiers):
+    west = min(x_positions[inst.getName()] for inst, _ in tier)
+    if west < 0:
+        sys.exit(f"tier {index + 1} is {-west:.0f} um too wide for its row")
 clock_corner = min(x_positions[inst.getName()] for inst, _ in tiers[0])
 if clock_corner < CLOCK_CORNER_WIDTH:
     sys.exit(f"tier 1 leaves {clock_corner:.0f} um for the clock corner, under {CLOCK_CORNER_WIDTH:.0f}")
-history_gap = x_positions[tiers[3][1][0].getName()] - size(tiers[3][0][0])[0]
-if history_gap < HISTORY_GAP:
-    sys.exit(f"the histories leave {history_gap:.0f} um between them, under {HISTORY_GAP:.0f}")
+if len(tiers[3]) == 2:
+    history_gap = x_positions[tiers[3][1][0].getName()] - size(tiers[3][0][0])[0]
+    if history_gap < HISTORY_GAP:
+        sys.exit(f"the histories leave {history_gap:.0f} um between them, under {HISTORY_GAP:.0f}")
 
 # Y POSITIONS
 # Every tier hangs from its top edge, so that the channels under the short macros grow.

@@ -44,9 +44,11 @@ puts $constraint_file "set_driving_cell sg13g2_buf_4"
 puts $constraint_file "set_load 6.0"
 close $constraint_file
 
-# ABC maps with its own script and the core period as its delay target. A delay-first
-# script gave about half as many cells again, on units that had over 1 ns of slack with it.
-abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)
+# ABC's own script at the core period left ripple adders and multipliers up to 4.5 ns
+# short after placement, so ABC maps for delay. The Kogge-Stone adder map is left out:
+# it cost about 2,300 cells a band front end and the delay mapping meets the clock
+# without it.
+abc -script $::env(FLOW_DIR)/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)
 
 opt_clean -purge
 
