@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold are the worst slacks at the slow corner with ideal clocks and placement parasitics (``estimate_parasitics -placement``), from ``build/flow/reports/timing_*.txt``. Area is the standard-cell area that the flow's sizing step reports (scan flops and the hold allowance included, macros excluded). Overflow and DRC count are empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - func setup WNS / TNS (ns)
+     - shift setup WNS (ns)
+     - hold WNS / TNS (ns)
+     - Overflow
+     - DRC
+     - Logic cells
+     - Cell area (um2)
+   * - :doc:`01_three_bands_delay_map`
+     - 46ff493
+     - global placement
+     - -0.04 / -0.04
+     - met
+     - -0.50 / -54.39
+     -
+     -
+     - 76,370 (3 bands)
+     - 1,041,923
+   * - :doc:`02_two_bands_stock_abc`
+     - 9b3fcf5
+     - global placement
+     - -4.51 / -349.56
+     - met
+     - -0.48 / -58.49
+     -
+     -
+     - 39,371 (2 bands)
+     - 706,598
+   * - :doc:`03_two_bands_delay_map`
+     - b78fa92
+     - global placement
+     - +0.19 / 0.00
+     - +20.46
+     - -0.52 / -51.59
+     -
+     -
+     - 52,450 (2 bands)
+     - 778,955
+
+The bench runs are recorded in :doc:`bench`.

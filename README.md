@@ -1,0 +1,47 @@
+# Kenema-SSP
+
+Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. It takes a 14-bit, 100 MSPS ADC stream, mixes it into two harmonic bands, decimates each to 781.25 kSPS complex, windows it, runs a 512-point FFT every 128 samples and integrates the power spectrum in two-port SRAM. A fitter finds the two betatron sidebands of each band, reports the tune and trims the band's NCO. Configuration, spectrum readout and memory BIST run over a byte-wide host link with framed packets.
+
+![Placed design](runs/placement.png)
+
+The design is **not signed off**. It is placed with its pads, macros and scan chains; the clock tree, routing and sign-off are the next work.
+
+## Targets and measured results
+
+| Target | Limit | Measured | Commit and run |
+|---|---|---|---|
+| Longest frame, workload run | 4,000 core cycles | 3,417 | 9b3fcf5, `signoff run --only lock,design,bench` |
+| Bench runs on the RTL | all pass | 12 of 12 | 9b3fcf5, same run |
+| Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 52,450 at 2 bands | b78fa92, `make flow-ci`, runs/03 |
+| Utilization at placement | 53% | 53.0% | b78fa92, runs/03 |
+| func setup WNS, slow corner, placed | within 5% of 8.695 ns (-0.43 ns) | +0.19 ns | b78fa92, runs/03 |
+| shift setup WNS, slow corner, placed | met | +20.46 ns | b78fa92, runs/03 |
+| Hold, placed | met after hold repair | -0.52 ns (SRAM inputs, before repair) | b78fa92, runs/03 |
+| Clock insertion delay | 3.5 ns | not measured yet | |
+| Clock skew | 0.6 ns | not measured yet | |
+| Static IR drop, virus | 1.6% of 1.2 V | not measured yet | |
+| DRC, LVS | clean | not run yet | |
+
+## Building and testing
+
+The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
+
+Other targets: `make synth`, `make floorplan`, `make place` (flow stages, each rebuilt only when the content of its inputs changes), `make model-test`, `make mutants`, `make coverage` and `make signoff` (every check).
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with OpenROAD-flow-scripts' platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `kenema` is the pad-ring top, `kenema_core` the core |
+| `tb/` | self-checking bench `kenema_tb` and its data in `tb/vectors/` |
+| `model/` | bit-exact reference model, packet codec, vector generator and their tests |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | OpenROAD and Yosys stages, floorplan, pad, macro and scan scripts, the floorplan check |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `doc/` | specification, interface, design review and verification notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs that the project's own checks must reject |
