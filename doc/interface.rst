@@ -127,7 +127,7 @@ Address  Name            Type  Fields                                           
 
 WC registers are read-only and are cleared by any REG_WRITE to their address. Saturating counters stop at their maximum. RUNNING is RUN and WINDOW_VALID, with the ADC domain out of reset and BIST idle. DATAPATH_IDLE is 1 when no frame is requested, loading, transforming, accumulating or being fitted.
 
-Memory indices for BIST are: 0 to 3 the FFT banks, 4 the FIR line, 5 the window table, 6 to 5 + N_BANDS the accumulators, then the two histories.
+Memory indices for BIST are: 0 to 3 the FFT banks, 4 the FIR line, 5 the window table, 6 to 5 + N_BANDS the accumulators, then the (N_BANDS + 1) / 2 histories (one at two bands). N_MEM is therefore 6 + N_BANDS + (N_BANDS + 1) / 2, which is nine at two bands.
 
 The band block of band b (offsets from 0x20 + 0x10 b):
 

@@ -131,16 +131,17 @@ def pad_entry(inst):
     return ports[0] if len(ports) == 1 else None
 
 
+# On a pad-limited die the last pads of an edge can lie beyond two sides of the core, and they
+# belong to the nearer die edge.
 def edge_of(box):
-    if box.yMax() <= core.yMin():
-        return "south"
-    if box.yMin() >= core.yMax():
-        return "north"
-    if box.xMax() <= core.xMin():
-        return "west"
-    if box.xMin() >= core.xMax():
-        return "east"
-    return "core"
+    beyond = {
+        "south": (box.yMax() <= core.yMin(), box.yMin() - die.yMin()),
+        "north": (box.yMin() >= core.yMax(), die.yMax() - box.yMax()),
+        "west": (box.xMax() <= core.xMin(), box.xMin() - die.xMin()),
+        "east": (box.xMin() >= core.xMax(), die.xMax() - box.xMax()),
+    }
+    sides = [(distance, edge) for edge, (outside, distance) in beyond.items() if outside]
+    return min(sides)[1] if sides else "core"
 
 
 found_edges = {edge: [] for edge in PAD_EDGES}

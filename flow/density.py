@@ -27,6 +27,7 @@ upper_x_max = max(tiers[0][2], tiers[1][2])
 histories = sorted((inst.getBBox() for inst in block.getInsts()
                     if inst.getMaster().isBlock() and matches(inst.getName(), "*.u_history*.u_macro")),
                    key=lambda box: box.xMin())
+gap_east = histories[1].xMin() if len(histories) > 1 else tiers[2][2]
 
 # REGIONS
 regions = {
@@ -34,7 +35,7 @@ regions = {
     "north_channel": (upper_x_min, tiers[1][3], upper_x_max, tiers[0][3]),
     "middle_band": (core.xMin(), tiers[2][3], upper_x_max, tiers[1][1]),
     "south_channel": (core.xMin(), tiers[3][3], tiers[2][2], tiers[2][3]),
-    "front_end_gap": (histories[0].xMax(), tiers[3][1], histories[1].xMin(), tiers[3][3]),
+    "front_end_gap": (histories[0].xMax(), tiers[3][1], gap_east, tiers[3][3]),
     "south_strip": (core.xMin(), core.yMin(), core.xMax(), tiers[3][1]),
     "east_column": (upper_x_max, tiers[3][3], core.xMax(), core.yMax()),
 }

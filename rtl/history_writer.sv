@@ -1,29 +1,29 @@
-// Band histories: FIR outputs written into half words of two 512x64 memories.
+// Band histories: FIR outputs written into half words of 512x64 memories.
 module history_writer
   import kenema_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       clear,
-  input  logic                       fir_valid,
-  input  logic [1:0]                 fir_band,
-  input  logic [15:0]                fir_i,
-  input  logic [15:0]                fir_q,
-  output logic [N_BANDS-1:0]         hist_written,
-  output logic [N_BANDS-1:0][15:0]   hist_count,
-  output logic [N_BANDS-1:0]         hist_full,
-  input  logic                       hist_rd_req,
-  input  logic [1:0]                 hist_rd_band,
-  input  logic [8:0]                 hist_rd_addr,
-  output logic                       hist_rd_gnt,
-  output logic                       hist_rd_valid,
-  output logic [31:0]                hist_rd_data,
-  input  logic [1:0]                 bist_select,
-  input  logic                       bist_write,
-  input  logic                       bist_read,
-  input  logic [8:0]                 bist_addr,
-  input  logic                       bist_data,
-  output logic [1:0][63:0]           bist_dout_hist
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          clear,
+  input  logic                          fir_valid,
+  input  logic [1:0]                    fir_band,
+  input  logic [15:0]                   fir_i,
+  input  logic [15:0]                   fir_q,
+  output logic [N_BANDS-1:0]            hist_written,
+  output logic [N_BANDS-1:0][15:0]      hist_count,
+  output logic [N_BANDS-1:0]            hist_full,
+  input  logic                          hist_rd_req,
+  input  logic [1:0]                    hist_rd_band,
+  input  logic [8:0]                    hist_rd_addr,
+  output logic                          hist_rd_gnt,
+  output logic                          hist_rd_valid,
+  output logic [31:0]                   hist_rd_data,
+  input  logic [N_HISTORIES-1:0]        bist_select,
+  input  logic                          bist_write,
+  input  logic                          bist_read,
+  input  logic [8:0]                    bist_addr,
+  input  logic                          bist_data,
+  output logic [N_HISTORIES-1:0][63:0]  bist_dout_hist
 );
 
   // WRITE POINTERS AND COUNTS
@@ -70,21 +70,24 @@ module history_writer
   // A write takes its memory in the cycle it arrives, and a read of the other
   // memory is granted beside it. No read is granted during clear, because its
   // data would be dropped.
-  logic [1:0]  write_here;
-  logic [1:0]  read_here;
-  logic [63:0] write_data;
-  logic [63:0] write_mask;
+  logic [N_HISTORIES-1:0] write_here;
+  logic [N_HISTORIES-1:0] read_here;
+  logic [63:0]            write_data;
+  logic [63:0]            write_mask;
 
-  assign write_here[0] = fir_valid & ~fir_band[1];
-  assign write_here[1] = fir_valid & fir_band[1];
   assign hist_rd_gnt = hist_rd_req & ~clear & ~(fir_valid & (fir_band[1] == hist_rd_band[1]));
-  assign read_here[0] = hist_rd_gnt & ~hist_rd_band[1];
-  assign read_here[1] = hist_rd_gnt & hist_rd_band[1];
+
+  for (genvar h = 0; h < N_HISTORIES; h++) begin : g_port
+    assign write_here[h] = fir_valid & (fir_band[1] == 1'(h));
+    assign read_here[h] = hist_rd_gnt & (hist_rd_band[1] == 1'(h));
+  end
+
   assign write_data = {fir_q, fir_i, fir_q, fir_i};
   assign write_mask = fir_band[0] ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
 
   // MEMORIES
-  logic [1:0][63:0] history_dout;
+  // The second history exists from three bands on.
+  logic [N_HISTORIES-1:0][63:0] history_dout;
 
   sram_sp_512x64 u_history0 (
     .clk        (clk),
@@ -102,21 +105,23 @@ module history_writer
     .bist_din   ({64{bist_data}})
   );
 
-  sram_sp_512x64 u_history1 (
-    .clk        (clk),
-    .men        (write_here[1] | read_here[1]),
-    .wen        (write_here[1]),
-    .ren        (read_here[1]),
-    .addr       (write_here[1] ? band_addr : hist_rd_addr),
-    .din        (write_data),
-    .bm         (write_mask),
-    .dout       (history_dout[1]),
-    .bist_en    (bist_select[1]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_din   ({64{bist_data}})
-  );
+  if (N_HISTORIES > 1) begin : g_second_history
+    sram_sp_512x64 u_history1 (
+      .clk        (clk),
+      .men        (write_here[1] | read_here[1]),
+      .wen        (write_here[1]),
+      .ren        (read_here[1]),
+      .addr       (write_here[1] ? band_addr : hist_rd_addr),
+      .din        (write_data),
+      .bm         (write_mask),
+      .dout       (history_dout[1]),
+      .bist_en    (bist_select[1]),
+      .bist_write (bist_write),
+      .bist_read  (bist_read),
+      .bist_addr  (bist_addr),
+      .bist_din   ({64{bist_data}})
+    );
+  end
 
   assign bist_dout_hist = history_dout;
 

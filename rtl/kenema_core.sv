@@ -112,7 +112,7 @@ module kenema_core
   logic                             bist_select_fir;
   logic                             bist_select_window;
   logic [N_BANDS-1:0]               bist_select_acc;
-  logic [1:0]                       bist_select_hist;
+  logic [N_HISTORIES-1:0]           bist_select_hist;
   logic                             bist_write;
   logic                             bist_read;
   logic [8:0]                       bist_addr;
@@ -121,7 +121,7 @@ module kenema_core
   logic [31:0]                      bist_dout_fir;
   logic [15:0]                      bist_dout_window;
   logic [N_BANDS-1:0][31:0]         bist_dout_acc;
-  logic [1:0][63:0]                 bist_dout_hist;
+  logic [N_HISTORIES-1:0][63:0]     bist_dout_hist;
 
   // ADC CAPTURE
   logic        sample_valid;

@@ -3,7 +3,8 @@ package kenema_pkg;
 
   // SIZING
   localparam int N_BANDS = 2;             // harmonic bands, 2 to 4
-  localparam int N_MEMORIES = 8 + N_BANDS; // four FFT banks, FIR line, window, accumulators, two histories
+  localparam int N_HISTORIES = (N_BANDS + 1) / 2;        // two bands a history word
+  localparam int N_MEMORIES = 6 + N_BANDS + N_HISTORIES; // four FFT banks, FIR line, window, accumulators, histories
   localparam int FFT_POINTS = 512;
   localparam int HISTORY_WORDS = 512;
   localparam int FIR_TAPS = 32;
@@ -14,7 +15,7 @@ package kenema_pkg;
   localparam int MEM_FIR = 4;
   localparam int MEM_WINDOW = 5;
   localparam int MEM_ACC0 = 6;            // accumulators 0 to N_BANDS-1
-  localparam int MEM_HIST0 = 6 + N_BANDS; // histories 0 and 1
+  localparam int MEM_HIST0 = 6 + N_BANDS; // histories 0 to N_HISTORIES-1
 
   // PACKET FRAMING
   localparam logic [7:0] PKT_SOF = 8'h7E;

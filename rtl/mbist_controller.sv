@@ -18,7 +18,7 @@ module mbist_controller
   output logic                           bist_select_fir,
   output logic                           bist_select_window,
   output logic [N_BANDS-1:0]             bist_select_acc,
-  output logic [1:0]                     bist_select_hist,
+  output logic [N_HISTORIES-1:0]         bist_select_hist,
   output logic                           bist_write,
   output logic                           bist_read,
   output logic [8:0]                     bist_addr,
@@ -27,7 +27,7 @@ module mbist_controller
   input  logic [31:0]                    bist_dout_fir,
   input  logic [15:0]                    bist_dout_window,
   input  logic [N_BANDS-1:0][31:0]       bist_dout_acc,
-  input  logic [1:0][63:0]               bist_dout_hist
+  input  logic [N_HISTORIES-1:0][63:0]   bist_dout_hist
 );
 
   // Quiet cycles on each side of a BIST_EN change. The macros need one, and
@@ -86,7 +86,7 @@ module mbist_controller
           wanted[MEM_ACC0 +: N_BANDS] = '1;
         end
         default: begin
-          wanted[MEM_HIST0 +: 2] = '1;
+          wanted[MEM_HIST0 +: N_HISTORIES] = '1;
         end
       endcase
     end
@@ -184,16 +184,16 @@ module mbist_controller
   assign bist_select_fir = select[MEM_FIR];
   assign bist_select_window = select[MEM_WINDOW];
   assign bist_select_acc = select[MEM_ACC0 +: N_BANDS];
-  assign bist_select_hist = select[MEM_HIST0 +: 2];
+  assign bist_select_hist = select[MEM_HIST0 +: N_HISTORIES];
 
   // READ DATA CAPTURE
   // DOUT goes straight into these flops, which hold nothing else, because the
   // macro output arrives late in the cycle after the read.
-  logic [3:0][31:0]         captured_fft;
-  logic [31:0]              captured_fir;
-  logic [15:0]              captured_window;
-  logic [N_BANDS-1:0][31:0] captured_acc;
-  logic [1:0][63:0]         captured_hist;
+  logic [3:0][31:0]             captured_fft;
+  logic [31:0]                  captured_fir;
+  logic [15:0]                  captured_window;
+  logic [N_BANDS-1:0][31:0]     captured_acc;
+  logic [N_HISTORIES-1:0][63:0] captured_hist;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,7 +255,7 @@ module mbist_controller
       all_ones[MEM_ACC0 + m] = &captured_acc[m];
       any_one[MEM_ACC0 + m] = |captured_acc[m];
     end
-    for (int m = 0; m < 2; m++) begin
+    for (int m = 0; m < N_HISTORIES; m++) begin
       all_ones[MEM_HIST0 + m] = &captured_hist[m];
       any_one[MEM_HIST0 + m] = |captured_hist[m];
     end

@@ -4,11 +4,11 @@ module kenema_tb;
   timeprecision 1ps;
 
   import kenema_pkg::N_BANDS;
+  import kenema_pkg::N_MEMORIES;
 
   typedef logic [7:0] byte_t;
 
   // INTERFACE CONSTANTS
-  localparam int N_MEMORIES = 8 + N_BANDS;
   localparam byte_t START_BYTE = 8'h7E;
   localparam byte_t ESCAPE_BYTE = 8'h7D;
 
@@ -295,22 +295,22 @@ module kenema_tb;
   class host_driver;
 
     byte_t out[$];                 // bytes to offer, front first
-    int    taken;                  // bytes the chip took
-    int    received;               // bytes the chip sent
-    bit    ready_seen_low;         // host_rx_ready low while a byte waited
-    bit    checks_on;
-    bit    status_pending;         // a reset status packet is due before host_rx_ready
-    int    errors;
-    int    naks;                   // NAKs the chip should have counted
-    string test_name;
+    int    taken = 0;              // bytes the chip took
+    int    received = 0;           // bytes the chip sent
+    bit    ready_seen_low = 1'b0;  // host_rx_ready low while a byte waited
+    bit    checks_on = 1'b0;
+    bit    status_pending = 1'b0;  // a reset status packet is due before host_rx_ready
+    int    errors = 0;
+    int    naks = 0;               // NAKs the chip should have counted
+    string test_name = "";
 
     // receive parser
-    bit    in_packet;
-    bit    escape;
+    bit    in_packet = 1'b0;
+    bit    escape = 1'b0;
     byte_t body[$];
-    int    abandoned;
-    int    stray;
-    int    packets;
+    int    abandoned = 0;
+    int    stray = 0;
+    int    packets = 0;
     byte_t queue_code[$];
     int    queue_length[$];
     byte_t queue_bytes[$];
@@ -917,6 +917,35 @@ module kenema_tb;
                    end_before, end_after, matched_after > matched_before ? matched_after : matched_before));
   endtask
 
+  // The accumulator holds the saturated sum of the model's frames at the two FRAME_END values,
+  // or the last frame alone when the first value is 0.
+  task automatic check_integration(int band, int first_end, int last_end, string what);
+    logic [32:0] sum;
+    int bin;
+    link.send_spectrum_read(band, 0, 512);
+    link.send_reg_read(band_address(band, BAND_FRAME_END));
+    expect_spectrum(band, 0, 512);
+    link.read_field_response(band_address(band, BAND_FRAME_END), 0, 16, bin);
+    if (bin != last_end || !entry_exists(last_end) || (first_end != 0 && !entry_exists(first_end))) begin
+      fail($sformatf("%s: band %0d FRAME_END %0d, frames seen at %0d and %0d", what, band, bin, first_end, last_end));
+      return;
+    end
+    for (int slot = 0; slot < bins_per_entry; slot++) begin
+      bin = int'(stream_info[16 + slot]);
+      sum = {1'b0, expected_word(band, last_end, slot)};
+      if (first_end != 0)
+        sum = sum + {1'b0, expected_word(band, first_end, slot)};
+      if (sum[32])
+        sum = 33'hFFFF_FFFF;
+      if (spectrum[bin] !== sum[31:0]) begin
+        fail($sformatf("%s: band %0d bin %0d reads 0x%08h, model 0x%08h for frames at %0d and %0d", what, band, bin,
+                       spectrum[bin], sum[31:0], first_end, last_end));
+        return;
+      end
+    end
+    note($sformatf("%s: band %0d matches the model's frames at %0d and %0d", what, band, first_end, last_end));
+  endtask
+
   // Every bin of the band reads 0.
   task automatic check_spectrum_zero(int band, string what);
     link.send_spectrum_read(band, 0, 512);
@@ -1216,12 +1245,24 @@ module kenema_tb;
   // No marker reaches the chip before the reset, so the base increments stay 0 and the stream
   // after the reset must give the model's spectra.
   task automatic test_reset_adc();
+    int frame_end;
+    int frames;
+    int sums;
+    bit idle;
+    int last_end [N_BANDS];
+    int previous_end [N_BANDS];
+    bit complete [N_BANDS];
+    for (int b = 0; b < N_BANDS; b++) begin
+      last_end[b] = 0;
+      previous_end[b] = 0;
+    end
     load_stream("workload");
     adc_source = ADC_NOISE;
     marker_on = 1'b0;
     power_up(1'b1);
     configure_for_stream();
     set_test_registers(1'b1);
+    link.reg_write(ADDR_FIT_FRAMES, 32'd2);
     write_window_table();
     link.reg_write(ADDR_CONTROL, 32'h1);
     link.poll_register(ADDR_STATUS, RUNNING, RUNNING, 50.0, "running before the reset");
@@ -1253,13 +1294,45 @@ module kenema_tb;
     link.check_rw_registers("after adc_rst_n");
     link.poll_register(ADDR_STATUS, WINDOW_FILL | ADC_IN_RESET | RUNNING | WINDOW_VALID, FULL_TABLE | RUNNING, 20.0, "running after adc_rst_n");
     wait_first_frames(1200.0, "first frames after adc_rst_n");
-    for (int b = 0; b < N_BANDS; b++)
-      if (!stream_done)
-        check_spectrum(b, 0, 512, "during the stream after adc_rst_n", 1'b0);
-    wait_stream_done(1500.0);
-    wait_idle("after the stream");
-    for (int b = 0; b < N_BANDS; b++)
-      check_spectrum(b, 0, 512, "after the stream after adc_rst_n");
+
+    // every FRAME_END until the data path is idle after the stream, so that an integration can
+    // be rebuilt from the model
+    sums = 0;
+    idle = 1'b0;
+    while (!idle) begin
+      idle = stream_done;
+      link.send_reg_read(ADDR_STATUS);
+      for (int b = 0; b < N_BANDS; b++) begin
+        link.send_reg_read(band_address(b, BAND_FRAMES));
+        link.send_reg_read(band_address(b, BAND_FRAME_END));
+      end
+      link.read_field_response(ADDR_STATUS, 7, 1, frames);
+      idle = idle && frames == 1;
+      for (int b = 0; b < N_BANDS; b++) begin
+        link.read_field_response(band_address(b, BAND_FRAMES), 0, 16, frames);
+        link.read_field_response(band_address(b, BAND_FRAME_END), 0, 16, frame_end);
+        complete[b] = frame_end != last_end[b] && frames == 2;
+        if (frame_end != last_end[b]) begin
+          previous_end[b] = last_end[b];
+          last_end[b] = frame_end;
+        end
+      end
+      for (int b = 0; b < N_BANDS; b++)
+        if (complete[b]) begin
+          check_integration(b, previous_end[b], last_end[b], "integration of 2 frames during the stream");
+          sums++;
+        end
+      wait_us(2.0);
+    end
+    for (int b = 0; b < N_BANDS; b++) begin
+      link.read_field(band_address(b, BAND_FRAMES), 0, 16, frames);
+      if (frames != 1 && frames != 2)
+        fail($sformatf("band %0d: %0d frames in an integration of 2", b, frames));
+      check_integration(b, frames == 2 ? previous_end[b] : 0, last_end[b], "last integration");
+      sums += frames == 2;
+    end
+    if (sums == 0)
+      fail("no integration of two frames was seen");
     check_stream_period("after the stream after adc_rst_n");
     link.expect_quiet(5.0, "no reset status packet for adc_rst_n");
   endtask
@@ -1395,13 +1468,13 @@ module kenema_tb;
   // The bench cannot see a pass, so it times them. The first passes of bands 0 and 1 end when
   // their FRAME_END appears, and frames then follow one another at a fixed spacing. Each later
   // read is placed inside a pass of its band.
-  task automatic read_at(real target, int band, int first, int count, string what);
-    if ($realtime > target) begin
-      fail($sformatf("%s: the bench was late for its read", what));
-      return;
-    end
+  task automatic read_in_pass(real first_pass_end, real spacing, int band, int cycles_before_end, int first, string what);
+    real target;
+    target = first_pass_end + band * spacing - cycles_before_end * core_period;
+    while (target < $realtime + 100.0 * core_period)
+      target += N_BANDS * spacing;
     #(target - $realtime);
-    check_spectrum(band, first, count, what);
+    check_spectrum(band, first, 128, what);
   endtask
 
   task automatic test_spectrum_read();
@@ -1449,11 +1522,11 @@ module kenema_tb;
     else begin
       // reads early in, in the middle of and late in a pass, with the fitter on the same band
       waited = 0;
-      read_at(time_1 + spacing - 480.0 * core_period, 2 % N_BANDS, 0, 128, "read early in a pass");
+      read_in_pass(time_0, spacing, N_BANDS - 1, 480, 0, "read early in a pass");
       waited += spectrum_waited;
-      read_at(time_0 + 3.0 * spacing - 360.0 * core_period, 3 % N_BANDS, 448, 128, "read in the middle of a pass");
+      read_in_pass(time_0, spacing, 0, 360, 448, "read in the middle of a pass");
       waited += spectrum_waited;
-      read_at(time_1 + 3.0 * spacing - 240.0 * core_period, 4 % N_BANDS, 256, 128, "read late in a pass");
+      read_in_pass(time_0, spacing, 1, 240, 256, "read late in a pass");
       waited += spectrum_waited;
       if (waited == 0)
         fail("no read met a pass of its band");
@@ -1509,6 +1582,8 @@ module kenema_tb;
     power_up(1'b1);
     write_window_table();
     link.reg_write(ADDR_REV_CONFIG, 32'h0403);
+    for (int b = 0; b < N_BANDS; b++)
+      link.reg_write(band_address(b, BAND_HARMONIC), 32'hFF - 32'h5A * b);
     link.reg_write(ADDR_CONTROL, 32'h1);
     watch_marker(1'b0, 32'h0, PERIOD_MIXED, 100.0, "first lock");
     check_rev_period(PERIOD_MIXED, "first lock");
@@ -1627,6 +1702,7 @@ module kenema_tb;
     link.send_packet(CMD_REG_WRITE, payload, 8'h10);
     crc_errors++;
     link.reg_check(ADDR_HOP, 32'd128, "REG_WRITE with a bad CRC");
+    check_link_errors("one CRC error");
     payload = {ADDR_HOP};
     link.send_packet(CMD_REG_READ, payload, 8'h80);
     crc_errors++;
@@ -1639,6 +1715,10 @@ module kenema_tb;
     framing_errors++;
     link.reg_check(ADDR_HOP, 32'd128, "bad escape");
     check_link_errors("bad escape");
+
+    // a long pause between packets is no error
+    wait_core_cycles(IDLE_TIMEOUT_CYCLES + 1500);
+    check_link_errors("pause between packets");
 
     // a start byte inside a packet starts a new one
     payload = {8'h7E, 8'h01, 8'h05, 8'h00, 8'h03};
@@ -1675,6 +1755,7 @@ module kenema_tb;
     payload = {8'h00};
     link.send_packet(8'h09, payload);
     link.expect_nak(8'h09, NAK_UNKNOWN, "unknown command");
+    check_link_errors("one NAK");
     payload = {8'h00};
     link.send_packet(8'h83, payload);
     link.expect_nak(8'h83, NAK_UNKNOWN, "response code as a command");
@@ -1730,6 +1811,12 @@ module kenema_tb;
     end
     link.reg_write(ADDR_FIT_FRAMES, value);
     link.check_rw_registers("escaped values");
+
+    // spectrum reads of changing length and start, each answered with its own words
+    for (int i = 0; i < 6; i++) begin
+      link.send_spectrum_read(i % N_BANDS, 97 * i, 1 + 61 * (5 - i));
+      expect_spectrum(i % N_BANDS, 97 * i, 1 + 61 * (5 - i));
+    end
 
     // a command during a long response, then a burst that fills the receive FIFO
     link.send_spectrum_read(0, 0, 512);
