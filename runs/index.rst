@@ -46,5 +46,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      -
      - 52,450 (2 bands)
      - 778,955
+   * - :doc:`04_one_history`
+     - 07ab48a
+     - global placement
+     - -0.16 / -0.70
+     - +19.96
+     - -0.54 / -65.19
+     -
+     -
+     - 53,072 (2 bands)
+     - 772,249
 
 The bench runs are recorded in :doc:`bench`.

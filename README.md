@@ -1,6 +1,6 @@
 # Kenema-SSP
 
-Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. It takes a 14-bit, 100 MSPS ADC stream, mixes it into two harmonic bands, decimates each to 781.25 kSPS complex, windows it, runs a 512-point FFT every 128 samples and integrates the power spectrum in two-port SRAM. A fitter finds the two betatron sidebands of each band, reports the tune and trims the band's NCO. Configuration, spectrum readout and memory BIST run over a byte-wide host link with framed packets.
+Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. It takes a 14-bit, 100 MSPS ADC stream, mixes it into two harmonic bands (N_BANDS = 2, chosen by measured cell count), decimates each to 781.25 kSPS complex, windows it, runs a 512-point FFT every 128 samples and integrates the power spectrum in two-port SRAM. A fitter finds the two betatron sidebands of each band, reports the tune and trims the band's NCO. Configuration, spectrum readout and memory BIST run over a byte-wide host link with framed packets.
 
 ![Placed design](runs/placement.png)
 
@@ -12,11 +12,11 @@ The design is **not signed off**. It is placed with its pads, macros and scan ch
 |---|---|---|---|
 | Longest frame, workload run | 4,000 core cycles | 3,417 | 9b3fcf5, `signoff run --only lock,design,bench` |
 | Bench runs on the RTL | all pass | 12 of 12 | 9b3fcf5, same run |
-| Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 52,450 at 2 bands | b78fa92, `make flow-ci`, runs/03 |
-| Utilization at placement | 53% | 53.0% | b78fa92, runs/03 |
-| func setup WNS, slow corner, placed | within 5% of 8.695 ns (-0.43 ns) | +0.19 ns | b78fa92, runs/03 |
-| shift setup WNS, slow corner, placed | met | +20.46 ns | b78fa92, runs/03 |
-| Hold, placed | met after hold repair | -0.52 ns (SRAM inputs, before repair) | b78fa92, runs/03 |
+| Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 53,072 at 2 bands (about 64,000 at 3 with this mapping) | 07ab48a, `make flow-ci`, runs/04 |
+| Utilization (outline sizing, with tree and hold allowance) | 53% | 53.0% (0.496 placed before the tree) | 07ab48a, runs/04 |
+| func setup WNS, slow corner, placed | within 5% of 8.695 ns (-0.43 ns) | -0.16 ns | 07ab48a, runs/04 |
+| shift setup WNS, slow corner, placed | met | +19.96 ns | 07ab48a, runs/04 |
+| Hold, placed | met after hold repair | -0.54 ns (SRAM inputs, before repair) | 07ab48a, runs/04 |
 | Clock insertion delay | 3.5 ns | not measured yet | |
 | Clock skew | 0.6 ns | not measured yet | |
 | Static IR drop, virus | 1.6% of 1.2 V | not measured yet | |
