@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/kenema.toml
 
-.PHONY: all ci lock bench model-test mutants coverage early signoff clean
+.PHONY: all ci lock bench function model-test mutants coverage early signoff clean
 
 all: place
 
@@ -15,6 +15,9 @@ lock:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/function
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
@@ -32,7 +35,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench flow-ci early
+ci: model-test function flow-ci early
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full

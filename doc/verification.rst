@@ -122,3 +122,91 @@ Running the model
 - the revolution timer with a constant and a fractional period, a glitch and a timeout, and the base increment taking effect at the next edge
 - CRC-8 known values ("123456789" gives 0xF4), escapes, and a decoder that recovers from truncated, corrupted and badly escaped packets
 - the whole sideband stream (tune within tolerance in every band), the full-scale tone (no FFT saturation, the tone in its bin) and the committed vectors against a fresh run of the generator
+
+Testbench
+---------
+
+The self-checking testbench ``kenema_tb`` (``tb/kenema_tb.sv``) is written from the interface note and the specification, and it touches the chip only at its pins. Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends every run after 3 ms of simulated time.
+
+We drive ``core_clk`` at the period given by ``+period_ns``, ``adc_clk`` at 10 ns and ``host_clk`` at 20 ns, with first edges at 1.3 ns, 3.7 ns and 6.3 ns. The core period shares no divisor with the other two, so the three clocks take every phase relation during a run.
+
+Host link
+~~~~~~~~~
+
+The host driver offers the bytes of a queue on ``host_rx_data`` and keeps each byte until ``host_rx_ready`` takes it. Outputs are sampled 1 ns before each rising ``host_clk`` edge, and inputs change 3 ns after it. Every byte with ``host_tx_valid`` high goes to a parser that removes the escapes, checks the CRC and keeps the packets in arrival order. The parser also counts bytes outside a packet and packets that a start byte cut short, so a test can show that nothing of an old response came out after a reset.
+
+In every run the driver checks that ``host_rx_ready`` and ``host_tx_valid`` are low while ``rst_n`` or ``host_rst_n`` is low. After each of these resets it also checks that ``host_rx_ready`` stays low until the start byte of the reset status packet has appeared. The command helpers check the response code and length of every answer, and a register model holds the value that every RW register must read.
+
+ADC side
+~~~~~~~~
+
+A vector stream is placed as the interface note, section "ADC start", prescribes. The data of word n goes on ``adc_data`` at edge n + 2 and its marker bit on ``rev_marker`` at edge n + 1. Data change 2.5 ns after each rising edge. Three edges after the one that takes the last word, the bench stops ``adc_clk``, which the chip sees as a pause and not as a gap. Where a run needs no exact result, the bench feeds its own xorshift noise and its own marker, which can add a glitch or drop a pulse.
+
+Spectra are checked against the model's entry for the band's FRAME_END. The bench reads FRAME_END, the spectrum and FRAME_END again in one burst of commands. The spectrum must equal the entry of the second value, or of the first when the two differ, because a frame can end between two commands. A FRAME_END outside the model's table is an error.
+
+Runs
+~~~~
+
+Twelve runs take about 13 s of simulation together at the nominal core period. The design review findings that each run covers are named in the last column. DR-1 is covered by the bank-conflict assertion in the RTL and the frame length of the workload run.
+
+=================  ================================================================================  ==========
+Run                What it checks                                                                    Finding
+=================  ================================================================================  ==========
+``workload``       Full-scale noise in every band, HOP 32, RUN and GATES_OPEN set, K = 1. Spectra     DR-1
+                   of every band against the model after the stream. Prints ``FIGURE frame_cycles``
+                   (FRAME_CYCLES[15:0]) and fails above 4,000 cycles. Prints ``FIGURE
+                   virus_start_ns`` and ``FIGURE virus_end_ns`` around the back-to-back frames.
+``reset_core``     ``rst_n`` alone in the middle of a command (its tail is sent after the release     DR-2
+                   and must be ignored), of a response and of a burst of 16 commands. Reset status
+                   cause 0x01, then the answer to a command offered throughout the reset, every
+                   register at its reset value, no stale answer.
+``reset_host``     ``host_rst_n`` alone at the same three points. Cause 0x02, a new command right     DR-2
+                   after the release is not completed by the old one, registers, RUN, the window
+                   table, the marker lock and the error counts are kept.
+``reset_adc``      ``adc_rst_n`` alone during a spectrum response and a command. Both complete, no    DR-2, DR-5
+                   status packet, ADC_IN_RESET and MARKER_LOST set, registers kept. The stream
+                   restarts at word 0 after the release with two frames to an integration, and
+                   each integration must equal the saturated sum of the model's two frames.
+``startup``        Fill count rules of the window table. RUN with 31 blocks for 70,000 samples       DR-3
+                   gives no frame. WINDOW_WRITE during RUN is refused. After a stop no frame comes
+                   for 20,000 samples, and after the restart on a silent input FRAMES is 0 at once,
+                   no frame comes before the histories refill, and every bin of every band reads 0.
+``bist``           BIST_START refused during RUN and during BIST. A stop while frames run back to     DR-3
+                   back with BIST_START right behind it, then BIST_DONE and BIST_PASS, a pass bit
+                   for every memory, RUN (written during BIST) and WINDOW_VALID cleared, and a
+                   restart on a silent input with every bin 0. Prints ``FIGURE bist_start_ns`` and
+                   ``FIGURE bist_end_ns``.
+``spectrum_read``  Reads placed early in, in the middle of and late in a pass of their band, while   DR-4, DR-2
+                   the fitter (7 passes of half width 31) reads the same accumulator, against the
+                   model. At least one read must see FRAME_END move, which shows that it met a
+                   pass. A ``host_rst_n`` during a read must end the freeze of that band.
+``marker``         The bench's marker at 300 and 301 samples gives REV_PERIOD, and BASE_INC for       DR-5
+                   harmonics with many bits set. A glitch, a missing pulse and an ``adc_rst_n``
+                   inside a timing window set MARKER_LOST, which clears again, and REV_PERIOD never
+                   reads anything but the clean value. A change to 302 samples is followed without
+                   MARKER_LOST, and a change to 290 samples is acquired again.
+``dynamic``        The sideband stream (-40 dBFS noise with sidebands) and the full-scale tone give   DR-6
+                   the model's spectra in every band with no saturated bin, and the model's
+                   REV_PERIOD and BASE_INC. The last TUNE and CENTROIDS of the sideband stream
+                   equal the model's.
+``packets``        Stray bytes, a bad CRC, a bad escape, a start byte inside a packet, pauses below   DR-2
+                   and beyond the idle timeout inside a packet and a long pause between packets,
+                   unknown commands, wrong lengths and counts, writes to read-only and undefined
+                   addresses, unlisted bits, escapes in both directions, spectrum reads of changing
+                   length, a command during a long response, a burst of 40 commands, the busy
+                   refusals, and LINK_ERRORS counts, saturation and clearing.
+``overrun``        No overrun at HOP 128. At HOP 8 every band counts overruns, and frames plus        none
+                   overruns match the number of requests within 3. A write clears OVERRUNS.
+``fit``            The sideband stream with the trim loop on. The first fit of every band equals     DR-3
+                   the model's, and its TUNE lies within the stated tolerance. The first TRIM
+                   follows the loop formula. With POWER_SHIFT 63 every window has no power, and
+                   TUNE, CENTROIDS and TRIM keep their values while the marker lock holds.
+=================  ================================================================================  ==========
+
+Limits
+~~~~~~
+
+- The bench cannot see a pass or the fitter. It times the passes from the first FRAME_END of bands 0 and 1, and the FRAME_END read before each placed read shows whether the read waited for a pass.
+- Only the 32 bins of each model entry are compared, except in the runs on a silent input, where all 512 bins must read 0.
+- The interface note does not bound the delay from a frame request to its load, so the first frame after a restart is only required to have FRAME_END of at least 512.
+- At power-up ``host_rst_n`` and ``rst_n`` are released 48 ns apart. The bench then requires bit 0 of the reset status cause and accepts bit 1 either way, because the interface note defines the cause only for each reset alone.
