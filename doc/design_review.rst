@@ -50,23 +50,25 @@ First review
    * - DR-7
      - The tier stack is 1,821 um tall before the middle band is added, while a core sized for 53% at 22 um2 a cell is 1,824 um. A 1,900 um core at that cell size would be only 48.8% full.
      - serious
-     - The outline is fixed at RTL freeze from the measured cell area. Channel heights come from each region's area at about 40% density, and the sizing table gives area per unit. Tiers that do not fit are rearranged, and the utilization stays.
-     - floorplan check in CI (``flow/check_floorplan``), utilization and density per region from trial placement in runs/
+     - The outline is fixed at RTL freeze from the measured cell area, and is now derived from the synthesis at two bands (core 1,766 x 1,769 um, die 2,526 um). Channel heights come from each region's area at about 40% density, and the sizing table gives area per unit. Tiers that do not fit are rearranged, and the utilization stays.
+     - floorplan check in CI (``flow/check_floorplan.py``), utilization and density per region from trial placement in runs/
    * - DR-8
      - An early clock tap of 0.3 ns on the macros plus 0.2 ns of OCV leaves 0.1 ns of the 0.6 ns skew for a gated tree of about 6,000 sinks fed from a corner pad. The plan also used 0.87 ns of macro input hold where the 512-word macros need 1.06 ns.
      - serious
      - The macros are clocked with their register groups. Their input hold is met with delay cells on about 1,150 functional and as many BIST inputs, counted in the area. Skew is 0.6 ns including OCV.
      - clock insertion and skew script at the slow and fast corners (planned, first routed database), hold slack at both corners in sign-off
    * - DR-9
-     - March C- on all eleven memories at once draws about 50 mW of SRAM power (63 mW with both ports of the two-port macros) against about 18 mW of SRAM power in the virus, so the signed-off IR map does not cover production test.
+     - March C- on all eleven memories of the three-band plan at once draws about 50 mW of SRAM power (63 mW with both ports of the two-port macros) against about 18 mW of SRAM power in the virus, so the signed-off IR map does not cover production test.
      - moderate
-     - BIST runs in three groups of at most about 19 mW (FFT banks, then FIR line, window and accumulators, then histories) and takes about 15,400 cycles. The static drop of a BIST run is held to the same limit.
+     - BIST runs in three groups of at most about 19 mW (FFT banks, then FIR line, window and accumulators, then the histories, one at two bands) and takes about 13,000 cycles. The static drop of a BIST run is held to the same limit.
      - ``+test=bist`` for the activity, BIST IR script (planned)
    * - DR-10
      - The east column, 181 um by 1,259 um, would hold 6,000 cells at 58% density before the clock tree and repair and about 70% after, against 25 to 36% in the channels.
      - moderate
      - The fitter and the revolution timer move to the middle band. The column keeps the host link, the packet engine and the register file.
      - density per region from trial placement in runs/, floorplan check in CI
+
+The first synthesis measured 39,371 logic cells at two bands and 49,058 at three, so the sizing rule chose two bands (specification, section "Sizing"). The flow now maps for delay, and the outline follows from the 53,072 standard cells that it counts at two bands. Both bands share one history macro, so the chip has nine memories.
 
 Second review
 -------------

@@ -156,7 +156,7 @@ A gap restarts the band histories, the FIR line, the integrations, the fit count
 BIST
 ----
 
-BIST_START runs March C- on every memory through the macros' own BIST ports, in three groups one after the other: the FFT banks; the FIR line, window table and accumulators; the histories. The two-port accumulators are written through port B and read through port A. The run takes about 15,400 core cycles. STATUS shows BIST_BUSY while it runs, then BIST_DONE and BIST_PASS, and BIST_RESULT and BIST_FAIL_i give the pass bit and first failing address of each memory. The memories hold March residue afterwards, which is why the end of BIST is a gap and clears WINDOW_VALID.
+BIST_START runs March C- on every memory through the macros' own BIST ports, in three groups one after the other: the FFT banks; the FIR line, window table and accumulators; the histories. The two-port accumulators are written through port B and read through port A. The run takes about 13,000 core cycles. STATUS shows BIST_BUSY while it runs, then BIST_DONE and BIST_PASS, and BIST_RESULT and BIST_FAIL_i give the pass bit and first failing address of each memory. The memories hold March residue afterwards, which is why the end of BIST is a gap and clears WINDOW_VALID.
 
 ADC start
 ---------

@@ -1,7 +1,7 @@
 Kenema-SSP specification
 ========================
 
-Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. A 14-bit, 100 MSPS ADC sample stream is split into N_BANDS harmonic bands (3 in this design). Each band is mixed to baseband, decimated by 128 to 781.25 kSPS complex, windowed, transformed by a 512-point FFT every 128 samples and integrated as a power spectrum. A fitter finds the two betatron sidebands of every band, reports the tune and trims the band's NCO. A byte-wide host link carries configuration, spectrum readout and memory BIST commands, as defined in the interface note.
+Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. A 14-bit, 100 MSPS ADC sample stream is split into N_BANDS harmonic bands, two in this design (see "Sizing"). Each band is mixed to baseband, decimated by 128 to 781.25 kSPS complex, windowed, transformed by a 512-point FFT every 128 samples and integrated as a power spectrum. A fitter finds the two betatron sidebands of every band, reports the tune and trims the band's NCO. A byte-wide host link carries configuration, spectrum readout and memory BIST commands, as defined in the interface note.
 
 Arithmetic
 ----------
@@ -85,7 +85,7 @@ The timer counts ADC samples and sees a marker edge where the synchronized marke
 Units
 -----
 
-The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instance ``u_core``). The core holds the units below and the eleven memory wrappers at one level, so the flow can find every macro by query. A unit that exists once per band carries the band number at the end of its instance name.
+The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instance ``u_core``). The core holds the units below, and each memory wrapper sits inside the unit that uses it (see "Memories"). A unit that exists once per band is built in a generate loop, so the band is an index in its path (``g_band[1].u_band_frontend``). The flow finds every macro by its master and a pattern on its path.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instanc
      - Registers ``adc_data`` beside its pads, synchronizes ``rev_marker`` with two ``adc_clk`` flops and writes 15-bit words (sample, marker) into an 8-deep asynchronous FIFO.
      - 100 MSPS, one strobe per 1.15 core cycles on average
    * - ``band_frontend``
-     - ``u_band_frontend0`` to ``u_band_frontend{N-1}``
+     - ``g_band[b].u_band_frontend``
      - NCO, mixer and CIC of one band.
      - one sample per strobe, 3.125 MSPS out
    * - ``fir_decimator``
@@ -110,19 +110,19 @@ The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instanc
    * - ``history_writer``
      - ``u_history_writer``
      - Writes each FIR output into its band's half of a history word with the bit mask.
-     - 781.25 kSPS per band, 2.3 M writes/s at 3 bands
+     - 781.25 kSPS per band, 1.56 M writes/s at two bands
    * - ``frame_scheduler``
      - ``u_frame_scheduler``
      - Raises a frame request per band every HOP samples, serves the bands round robin and counts overruns.
      - one frame at a time
    * - ``window_loader``
      - ``u_window_loader``
-     - Reads the band's 512 latest samples, multiplies them by the window and writes FFT buffer A.
+     - Reads the band's 512 latest samples and their window weights and passes them to the FFT engine, which applies the window and writes buffer A.
      - 512 cycles a frame
    * - ``fft_engine``
      - ``u_fft_engine``
-     - 512-point radix-2 transform in block floating point, one butterfly per cycle, twiddles in logic.
-     - 9 x (256 + drain) cycles
+     - 512-point radix-2 transform in block floating point, one butterfly per cycle, twiddles in logic. The complex multiply takes three real multipliers, which also apply the window during a load.
+     - 2,368 cycles a transform
    * - ``power_accumulator``
      - ``u_power_accumulator``
      - Power of each bin, shifted and added with saturation into the band's accumulator.
@@ -135,9 +135,13 @@ The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instanc
      - ``u_revolution_timer``
      - Measures the marker period and sets every band's base increment.
      - one update per clean window
+   * - ``host_link``
+     - ``u_host_link``
+     - Byte registers on ``host_clk``, the two link FIFOs and the link reset synchronizers.
+     - one byte per ``host_clk`` cycle
    * - ``packet_engine``
      - ``u_packet_engine``
-     - Framing, CRC and escaping in both directions, command execution and responses, both link FIFOs.
+     - Framing, CRC and escaping in both directions, command execution and responses.
      - one command at a time
    * - ``register_file``
      - ``u_register_file``
@@ -146,7 +150,7 @@ The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instanc
    * - ``mbist_controller``
      - ``u_mbist_controller``
      - March C- through the macros' BIST ports in three groups.
-     - about 15,400 cycles a run
+     - about 13,000 cycles a run
 
 Frame path
 ----------
@@ -164,30 +168,32 @@ A frame passes through three phases on the shared engine:
 Phase         Cycles              Reads                              Writes
 ============  ==================  =================================  ===============================
 Load          512                 history, window table              FFT buffer A
-Transform     9 x (256 + d)       buffers A and B in turn            buffers B and A in turn
+Transform     2,368               buffers A and B in turn            buffers B and A in turn
 Power pass    512                 FFT buffer B, accumulator port A   accumulator port B
 ============  ==================  =================================  ===============================
 
-The drain d is the depth of the butterfly pipeline, which each stage waits out before the next stage reads its results. With d at about 10 cycles (an estimate until the engine is written) the transform takes about 2,400 cycles. With about 30 cycles for the fill of the loader and power pipelines (also an estimate) a frame takes about 512 + 2,400 + 512 + 30 = 3,450 cycles, against the 4,000 allowed. The testbench reports the longest frame of the workload run as ``FIGURE frame_cycles``, and that figure must not exceed 4,000.
+During the load the FFT engine is otherwise idle, so the butterfly's multipliers apply the window. A butterfly issues its reads in step 0 and loads its results into the bank input registers in step 6. A stage starts only when the previous one has drained, because its scaling depends on every output of that stage. A stage therefore takes 256 + 7 cycles, and the transform 9 x 263 + 1 = 2,368 cycles.
 
-Nine stages, an odd number, leave the result in the buffer opposite to the one loaded. Every frame is therefore loaded into buffer A and read out of buffer B. The scheduler starts the next load no earlier than the current power pass, so the next frame's stage 0 writes B only after the power pass has read it. With the load overlapping the power pass, frames follow each other every 3,450 - 512, about 2,940 cycles.
+The testbench reports the longest frame of the workload run as ``FIGURE frame_cycles``, and that figure must not exceed 4,000. At commit 9b3fcf5 it is 3,417 cycles (``bench_frame_cycles``), that is 512 + 2,368 + 512 = 3,392 cycles plus pipeline fill and the cycles that the loader loses to history writes.
+
+Nine stages, an odd number, leave the result in the buffer opposite to the one loaded. Every frame is therefore loaded into buffer A and read out of buffer B. The scheduler starts the next load when the current power pass starts, and holds the next transform until that pass has ended, so the next frame's stage 0 writes B only after the power pass has read it. With the load overlapping the power pass, frames follow each other about every 2,970 cycles.
 
 Engine and accumulator occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At HOP = 128 each band needs one frame per 18,841 cycles. A band's request can wait behind at most N_BANDS - 1 frames of other bands, so two passes of one band can come as close as 18,841 - (N_BANDS - 1) x 4,000 cycles from start to start. Its accumulator is then free for at least 18,841 - (N_BANDS - 1) x 4,000 - 512 cycles between passes, and that is where the band's fitter runs.
+At HOP = 128 each band needs one frame per 18,841 cycles. A band's request can wait behind at most N_BANDS - 1 frames of other bands, so two passes of one band can come as close as 18,841 - (N_BANDS - 1) x 4,000 cycles from start to start. Its accumulator is then free for at least 18,841 - (N_BANDS - 1) x 4,000 - 512 cycles between passes, and that is where the band's fitter runs. The table covers the accepted range of N_BANDS, of which 2 is built.
 
 ========  =====================================  =====================================  ==========================
-N_BANDS   engine busy at 3,450 cycles a frame    engine busy at 4,000 cycles a frame    accumulator idle (cycles)
+N_BANDS   engine busy at 3,417 cycles a frame    engine busy at 4,000 cycles a frame    accumulator idle (cycles)
 ========  =====================================  =====================================  ==========================
-2         37%                                    42%                                    14,329
-3         55%                                    64%                                    10,329
+2         36%                                    42%                                    14,329
+3         54%                                    64%                                    10,329
 4         73%                                    85%                                    6,329
 ========  =====================================  =====================================  ==========================
 
-The fitter needs under 1,000 cycles, so it fits in the idle time at every size. The longest wait, (N_BANDS - 1) x 4,000 cycles, is shorter than 18,841, so no overrun occurs at HOP = 128. For the workload run HOP is set below 3 x 2,940 / 147.2 = 60 at 3 bands, so frames run back to back.
+The fitter needs under 1,000 cycles, so it fits in the idle time at every size. The longest wait, (N_BANDS - 1) x 4,000 cycles, is shorter than 18,841, so no overrun occurs at HOP = 128. For the workload run HOP is set no higher than 2 x 2,970 / 147.2, about 40, so that frames run back to back at two bands.
 
-The FIR delay line sees 36 accesses per output, so its port is 3 x 36 / 147.2 = 73% busy at 3 bands and would be 98% busy at 4. If trial synthesis picks 4 bands, the FIR is changed to compute two outputs per pass before any other unit is built.
+The FIR delay line sees 36 accesses per output, so its port is 2 x 36 / 147.2 = 49% busy at two bands. It would be 73% busy at three bands and 98% at four, where the FIR would have to compute two outputs per pass.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,18 +221,44 @@ The BIST controller leaves idle cycles around each BIST_EN edge, so that no func
 Memories
 --------
 
-============================================  ================================  =========  ==================  =================================
-Instances                                     Macro                             Words      Size (um)           User
-============================================  ================================  =========  ==================  =================================
-``u_fft_bank0`` to ``u_fft_bank3``            RM_IHPSG13_1P_256x32_c2_bm_bist   256 x 32   416.64 x 118.78     FFT buffers A (banks 0, 1) and B
-                                                                                                               (banks 2, 3)
-``u_history0``, ``u_history1``                RM_IHPSG13_1P_512x64_c2_bm_bist   512 x 64   784.48 x 191.34     band histories, two bands a word
-``u_window``                                  RM_IHPSG13_1P_256x16_c2_bm_bist   256 x 16   236.80 x 118.78     window half-table
-``u_fir_line``                                RM_IHPSG13_1P_256x32_c2_bm_bist   256 x 32   416.64 x 118.78     FIR delay line
-``u_accumulator0`` to ``u_accumulator{N-1}``  RM_IHPSG13_2P_512x32_c2_bm_bist   512 x 32   685.49 x 219.77     power spectrum of each band
-============================================  ================================  =========  ==================  =================================
+Each memory wrapper is instantiated in the unit that uses it. The paths below are relative to ``u_core``, and the macro itself is the instance ``u_macro`` inside its wrapper (``u_core.u_power_accumulator.g_band[0].u_accumulator.u_macro``).
 
-Each macro is the instance ``u_macro`` inside its wrapper (``sram_sp_256x32``, ``sram_sp_512x64``, ``sram_sp_256x16``, ``sram_tp_512x32``). The wrapper ties ``*_DLY`` to 1 and clocks ``*_BIST_CLK`` from the same gated clock as ``*_CLK``. The macros cover 1.03 mm2 at 3 bands (0.88 mm2 at 2 and 1.18 mm2 at 4).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 9 15 20
+
+   * - Wrapper instances
+     - Macro
+     - Words
+     - Size (um)
+     - User
+   * - ``u_fft_engine.u_fft_bank0`` to ``u_fft_bank3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 x 32
+     - 416.64 x 118.78
+     - FFT buffers A (banks 0, 1) and B (banks 2, 3)
+   * - ``u_history_writer.u_history0``, and ``g_second_history.u_history1`` from three bands
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - 784.48 x 191.34
+     - band histories, two bands a word
+   * - ``u_window_loader.u_window``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 256 x 16
+     - 236.80 x 118.78
+     - window half-table
+   * - ``u_fir_decimator.u_fir_line``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 x 32
+     - 416.64 x 118.78
+     - FIR delay line
+   * - ``u_power_accumulator.g_band[b].u_accumulator``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 512 x 32
+     - 685.49 x 219.77
+     - power spectrum of band b
+
+The wrappers are ``sram_sp_256x32``, ``sram_sp_512x64``, ``sram_sp_256x16`` and ``sram_tp_512x32``. Each ties ``*_DLY`` to 1 and clocks ``*_BIST_CLK`` from the same gated clock as ``*_CLK``. There are (N_BANDS + 1) / 2 histories, so at two bands the chip has nine macros, which cover 726,972 um2 (0.727 mm2). A third band adds an accumulator and the second history (0.301 mm2 together), and a fourth band another accumulator (0.151 mm2).
 
 The address maps are:
 
@@ -240,8 +272,10 @@ history             band b in ``u_history{b/2}``, half b mod 2  one sample per w
 window              address n holds w[n], n = 0 to 255          unsigned 16 bits, w[511 - n] is read from address n
 FIR line            band b owns words 64 b to 64 b + 63         one CIC output per word (I low, Q high), a circular buffer
 accumulator         bin k of band b at address k of             32-bit unsigned sum of frame powers
-                    ``u_accumulator{b}``
+                    ``g_band[b].u_accumulator``
 ==================  ==========================================  ==============================================================
+
+At two bands both bands share ``u_history0``, and words 128 to 255 of the FIR line carry no band data and are reached only by BIST.
 
 Port B of an accumulator writes a bin three cycles after port A has read it. A pass reads and writes each bin once, and two passes of one band are thousands of cycles apart, so the pipeline needs no bypass.
 
@@ -297,7 +331,7 @@ total                                                                       50  
 
 The core clock pad stands at the northwest corner with the reset and test pins, a pinout inherited from the previous board. The east edge has no IO supply pair of its own, and its ten outputs are served by the pairs near the southeast and northeast corners.
 
-A pad cell is 80 um wide and 180 um deep, and a corner cell 180 um square. The longest edge needs 23 x 80 = 1,840 um against the 2,600 - 2 x 180 = 2,240 um between the corners of a 2,600 um die, so the die is set by the core and the pads are spread with I/O fillers. An I/O filler also stands between a supply pad and its neighbour, because some of the kit's supply pads break its rules where they abut another pad.
+A pad cell is 80 um wide and 180 um deep, and a corner cell 180 um square. Outside the pads are the 70 um bond pads and a 70 um margin for the seal ring, so a corner takes 320 um of each edge. With at least 2 um of I/O filler between pads, the 23 pads of the longest edge need a die of 2 x 320 + 23 x 82 = 2,526 um. The pads of each edge are spread evenly along it, and I/O fillers close the gaps. A filler also stands between a supply pad and its neighbour, because some of the kit's supply pads break its rules where they abut another pad.
 
 Floorplan
 ---------
@@ -306,28 +340,97 @@ We fix the outline at RTL freeze from the measured standard-cell area, with the 
 
     core area = (standard cells + macros) / 0.53, core side = sqrt(core area)
 
-With the estimates in "Sizing" at 3 bands this gives (742,000 + 150,000 + 1,030,000) / 0.53 = 3.63 mm2 and a core side of about 1,904 um. The die is about 2,600 um, which leaves about 350 um a side for the pad cells, the core ring and the seal ring. These figures are estimates until the first synthesis and placement give measured areas. If the tiers below do not fit the measured outline, we rearrange the tiers and keep the utilization.
+Until the tree and repair exist, the flow takes the cells of the synthesized netlist, with the scan flops swapped in and the buffers of ABC removed. It adds 15% of that area for the tree and repair and 2,300 ``sg13g2_dlygate4sd3_1`` for the macro hold (see "Timing budgets"). At two bands this gives:
 
-Macros stay in R0 or MX, because all their signal pins are on one long edge (Metal2) and their supply pins run upright on Metal4. They stand in four horizontal tiers with their pins facing a logic channel:
+======================================  ==============
+Item                                    Area (um2)
+======================================  ==============
+standard cells (53,072, scan included)  772,249
+tree and repair, 15%                    115,837
+hold delay cells, 2,300 x 16.33         37,558
+nine macros                             726,972
+total                                   1,652,616
+======================================  ==============
 
-- Tiers 1 and 2 (north) hold ``u_fft_bank2``, ``u_fft_bank3`` and ``u_accumulator0`` in R0 above ``u_fft_bank0``, ``u_fft_bank1`` and ``u_accumulator1`` in MX. Their channel, about 270 um, holds the FFT datapath between the four banks and the power and accumulate pipeline beside the two accumulators. Tier 1 starts about 200 um from the west edge to leave the northwest corner for the clock root, the reset synchronizers and the test logic.
-- A middle band between the backs of tiers 2 and 3 holds the frame scheduler, the fitter and the revolution timer.
-- Tiers 3 and 4 hold ``u_window``, ``u_fir_line`` and ``u_accumulator2`` in R0 above ``u_history0`` and ``u_history1`` in MX. Their channel, about 220 um, holds the FIR, the window loader, the history writer and the pipeline of band 2.
-- The south strip, about 420 um, holds the ADC capture beside its pads and the band front ends. Their outputs reach the FIR through a gap of about 250 um between the two histories.
-- The east column, about 180 um wide, holds only the host link, the packet engine and the register file beside the host pads.
+The core area is 1,652,616 / 0.53 = 3.118 mm2, and the core is 1,765.92 um wide and 1,769.04 um (468 rows) high. The seal ring margin, the bond pads, the pad cells and the core ring take 355 um inside each die edge, which would make a 2,476 um die. The die is therefore set by the pads at 2,526 um (see "Pins and pad ring"), and the core is centred in it, about 380 um from each edge. The 15% allowance is an estimate until the clock tree and repair are built. If the tiers below do not fit the measured outline, we rearrange the tiers and keep the utilization.
 
-Channel heights come from each region's cell area at about 40% density before the clock tree and repair, and are revised at trial placement. Halos are 40 um where pins face logic. Narrow gaps between macro sides get hard placement blockages and channel mouths get soft ones.
+Macros stay in R0 or MX, because all their signal pins are on one long edge (Metal2) and their supply pins run upright on Metal4. R0 puts the pins on the south edge and MX on the north edge. The macros stand in four horizontal tiers with their pins facing a logic channel::
 
-The tiers are close to the estimated outline in both directions:
+     N  core_clk rst_n test pins                                      VDD VSS
+      +-----------------------------------------------------------------+
+      | clock  | fft_bank2 R0 | fft_bank3 R0 |    accumulator 0 R0       |
+      | corner |  north channel                                         |
+      |  | fft_bank0 MX | fft_bank1 MX |    accumulator 1 MX    |  east  |
+      |  middle band                                            | column |
+      | window R0 |                             | fir_line R0   |        |
+      |  south channel                                          |        |
+      | history0 MX              |  south strip logic           |        |
+      |  south strip                                                    |
+      +-----------------------------------------------------------------+
+     S  adc_clk adc_data[13:0] rev_marker adc_rst_n
 
-- Tiers 1 and 2 need 200 + 2 x 416.64 + 685.49 + 180 = 1,899 um of width including the corner area and the east column, nearly all of the 1,904 um. They are the first to be rearranged if the measured core is smaller.
-- Tier 4 needs 2 x 784.48 + 250 = 1,819 um.
-- The four macro rows (3 x 219.77 + 191.34 um), the two channels and the south strip add up to 1,761 um, which leaves about 140 um for the middle band and the core margins.
+From north to south the core holds these tiers and logic regions:
+
+==============  ================================================================  ===========
+Tier, region    Contents                                                          Height (um)
+==============  ================================================================  ===========
+tier 1          ``u_fft_bank2``, ``u_fft_bank3``, accumulator 0, in R0            219.77
+north channel   FFT engine, power and accumulate pipeline                         328.7
+tier 2          ``u_fft_bank0``, ``u_fft_bank1``, accumulator 1, in MX            219.77
+middle band     frame scheduler, fitter, revolution timer, BIST controller        252.5
+tier 3          ``u_window``, ``u_fir_line``, in R0                               118.78
+south channel   FIR, window loader, history writer                                178.5
+tier 4          ``u_history0`` in MX, then band front end logic                   191.34
+south strip     ADC capture and FIFO, band front ends                             259.7
+==============  ================================================================  ===========
+
+From west to east:
+
+- Tier 1 is packed against the east edge of the core, which leaves about 206 um at the northwest corner for the clock root, the reset synchronizers and the test logic.
+- Tiers 2 and 3 are packed against the east column, except ``u_window``, which stands at the west edge. Tier 2 leaves about 50 um free at the west edge. A third accumulator would join tier 3.
+- ``u_history0`` stands at the west edge of tier 4. The rest of that row, up to the east column, is given to the south strip's logic, so the front ends lie directly under the FIR.
+- The east column, 156.0 um wide, stands beside tiers 2, 3 and 4 and reaches down to the south strip. It holds the host link, the packet engine and the register file beside the host pads.
+
+From three bands on, tier 4 holds two histories, at its west and east edges. The front ends then reach the FIR through the gap between them, which must be at least 200 um, and the east column stands beside tiers 2 and 3 only.
+
+The flow sizes the regions from each unit's synthesized area at a density of 0.40. It shares the height that the four tiers and their halos leave in proportion to what each region needs. The part of tier 4's row beside the history counts toward the south strip, which is lower by that much. At two bands the regions come out at a density of 0.45, because the outline follows from the 53% utilization and the tiers take a fixed height. The east column is as wide as its units need at 0.40 over its height, plus one halo. The heights in the table include the halos of the macro edges that face a region.
+
+Halos are 40 um on every side of a macro. The 20 um gaps between macro sides in tiers 1 and 2 get hard placement blockages, because a cell there could reach neither channel. Each channel mouth gets a soft blockage one halo wide.
+
+Trial placement
+~~~~~~~~~~~~~~~
+
+Global placement of commit 07ab48a, with the scan chains stitched and the placement repair done, fills 0.496 of the core before the clock tree, the repair after it and the hold cells. The density of each logic region is its cell area over the area that macros, halos and hard blockages leave free:
+
+======================================  =======  ========
+Region                                  Cells    Density
+======================================  =======  ========
+clock corner                            259      0.09
+north channel                           15,430   0.43
+middle band                             12,311   0.45
+south channel                           10,588   0.43
+tier 4 row east of ``u_history0``       5,414    0.42
+south strip                             11,965   0.36
+======================================  =======  ========
+
+The density report does not yet measure the east column on its own. It takes the column to start east of tier 1, which now reaches the core's east edge, so the column's cells are counted in the north channel and middle band beside them or not at all.
+
+Timing after placement, at the slow corner with ideal clocks and placement parasitics:
+
+================  ==============================  ================================================
+Check             Worst slack (ns)                Where
+================  ==============================  ================================================
+func setup        -0.16 (TNS -0.70)               butterfly multiplier inputs, from ``fft_busy``
+shift setup       +19.96
+hold, both modes  -0.54, before the hold repair   inputs of the SRAMs
+================  ==============================  ================================================
+
+The func miss is left to the timing repair after the clock tree. The run is recorded in "One history macro at two bands" among the runs.
 
 Clock tree
 ----------
 
-``core_clk`` enters at the northwest corner. Its tree is a trunk to the core centre on Metal4 and Metal5 with a double-width rule, then a balanced H-tree, then leaf clusters of at most 8 sinks, the kit's fanout limit. Each unit has one clock gate. The macro clock pins hang on the leaf clusters of the registers that drive and capture them, with no early tap. ``adc_clk`` and ``host_clk`` have small local trees beside their pads.
+``core_clk`` enters at the northwest corner. Its tree is a trunk to the core centre on Metal4 and Metal5 with a double-width rule, then a balanced H-tree, then leaf clusters of at most 8 sinks, the kit's fanout limit. There are N_BANDS + 6 clock gates, eight at two bands: one for each band front end and one each for the NCO increments, the FIR, the history writer, the frame path (scheduler, loader, FFT engine and power accumulator), the fitter and the revolution timer. The ADC capture, the host link, the packet engine, the register file and the BIST controller run on the ungated clock. The macro clock pins hang on the leaf clusters of the registers that drive and capture them, with no early tap. ``adc_clk`` and ``host_clk`` have small local trees beside their pads.
 
 =============  ================
 Segment        Slow corner (ns)
@@ -340,12 +443,12 @@ leaves         0.5
 total          3.15
 =============  ================
 
-The 3.15 ns insertion delay leaves 0.35 ns against the limit of 3.5 ns. Skew is held to 0.6 ns over all flop and macro clock pins of a clock, OCV included. The 5% derate on the 2 ns below the trunk takes about 0.2 ns of that, so gated and free branches must be balanced to within about 0.3 ns. At about 6,000 sinks (an estimate) the leaves need about 750 cluster buffers.
+The 3.15 ns insertion delay leaves 0.35 ns against the limit of 3.5 ns. Skew is held to 0.6 ns over all flop and macro clock pins of a clock, OCV included. The 5% derate on the 2 ns below the trunk takes about 0.2 ns of that, so gated and free branches must be balanced to within about 0.3 ns. The netlist of commit 07ab48a has 5,446 flops, so with the 22 macro clock pins the leaves need about 680 cluster buffers.
 
 Power grid and IR drop
 ----------------------
 
-The limit is 2% per rail at 1.25 times power-virus power, so the virus run itself must stay under 2% / 1.25 = 1.6%, 19.2 mV at 1.2 V. The design is flat, so this level holds the whole of that figure. The virus is the workload run: every band fed full-scale noise, frames back to back and GATES_OPEN set. The first estimate of virus power is 40 to 60 mW (about 35 to 50 mA), a third of it in the SRAMs.
+The limit is 2% per rail at 1.25 times power-virus power, so the virus run itself must stay under 2% / 1.25 = 1.6%, 19.2 mV at 1.2 V. The design is flat, so this level holds the whole of that figure. The virus is the workload run: every band fed full-scale noise, frames back to back and GATES_OPEN set. The first estimate of virus power, made for three bands, is 40 to 60 mW (about 35 to 50 mA), a third of it in the SRAMs. Two bands will draw less, and the power analysis of the workload run replaces the estimate.
 
 The grid has:
 
@@ -369,12 +472,17 @@ At 50 mA each of the six ``VDD`` pads carries about 8 mA, so a pad and its path 
 
 The first routed database is expected to show hot spots along the clock trunk, where buffers bunch, and in the FFT and mixer areas, which draw the most current. The NCO and CIC loops and the read-add-write of the accumulators have a fixed length (see "Timing budgets"), so pipelining cannot move these paths away. The ECO (``kenema_eco``) adds straps and vias there and spreads the bunched clock buffers, with logic, pins and outline frozen, and IR maps are taken before and after.
 
-Memory BIST runs in three groups (FFT banks, then FIR line, window and accumulators, then histories). Each group draws about 14 to 19 mW of SRAM power, close to the roughly 18 mW that the SRAMs draw in the virus, while the logic stands idle. All eleven memories at once would draw about 50 mW, or 63 mW with both ports of the two-port macros working. A project script reads the static drop of a BIST run and holds it to the same limit.
+Memory BIST runs in three groups: the four FFT banks, then the FIR line, the window table and the two accumulators, then the history. It makes one access a cycle in every selected macro. With the access energies of the kit's typical Liberty files at 115 MHz and as many reads as writes, the groups draw about 14, 14 and 9 mW of SRAM power while the logic stands idle. That stays under the roughly 18 mW that the first estimate gives the SRAMs in the virus. All nine memories at once would draw about 37 mW, or 46 mW with both ports of the two-port macros working. A project script reads the static drop of a BIST run and holds it to the same limit.
 
 Sizing
 ------
 
-The figures below come from the plan and are estimates, to be replaced by the first synthesis. Areas assume about 22 um2 a cell with scan flops.
+N_BANDS is set at the first synthesis to the value whose logic lies nearest 32,000 cells. The cells that the flow adds (clock tree, repair and hold delay cells) do not count toward that figure, but they do count toward the 53% utilization.
+
+Estimates
+~~~~~~~~~
+
+These estimates were made before any RTL existed. Areas assume about 22 um2 a cell with scan flops.
 
 ==============================================  ============  ========================  ====================
 Unit                                            Cells each    Cells, 3 bands            Area, 3 bands (um2)
@@ -392,16 +500,52 @@ total synthesized                                             33,400            
 added by the flow (hold cells, tree, repair)                  about 2,300 hold cells    about 150,000
 ==============================================  ============  ========================  ====================
 
-Of the logic, only the band front end scales with the number of bands, so the synthesized logic is about 28,900 cells at 2 bands, 33,400 at 3 and 37,900 at 4. N_BANDS is set to the value whose logic count lies nearest 32,000, which is 3 at these estimates. The cells added by the flow do not count toward that figure but do count toward the 53% utilization.
+By these estimates only the band front end scales with the number of bands, giving about 28,900 cells at 2 bands, 33,400 at 3 and 37,900 at 4, so the rule would have chosen 3 bands.
 
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============================================  ================  ====================
-Unit                                            Cells             Area (um2)
-==============================================  ================  ====================
-not yet measured
-==============================================  ================  ====================
+The synthesis that chose N_BANDS read the RTL with ``read_slang`` in Yosys, ran ``synth -booth`` and mapped with ABC's own script at a delay target of 8,695 ps against the slow-corner Liberty. The table gives the logic of commit 9b3fcf5 at two bands, counted without the buffers that ABC inserts, because the flow removes them before placement. The last column is the same RTL synthesized with N_BANDS = 3.
+
+==============================================  =======  =====  ==========  ==============
+Unit                                            Cells    Flops  Area (um2)  Cells, 3 bands
+==============================================  =======  =====  ==========  ==============
+``adc_capture``                                 441      189    13,898      441
+``band_frontend``, both instances               14,871   1,384  201,004     22,383
+``fir_decimator``                               2,881    292    42,296      3,178
+``history_writer``                              386      122    8,631       644
+``frame_scheduler``                             488      117    9,276       575
+``window_loader``                               394      132    9,055       443
+``fft_engine``                                  6,954    752    104,757     6,923
+``power_accumulator``                           3,193    443    49,234      3,593
+``tune_fitter``                                 3,026    489    49,104      3,427
+``revolution_timer``                            1,704    280    27,495      1,812
+``host_link``                                   559      218    16,377      559
+``packet_engine``                               1,502    300    27,040      1,497
+``register_file``                               1,340    203    21,810      1,660
+``mbist_controller``                            1,217    529    32,655      1,309
+``kenema_core``, own logic                      402      68     6,744       600
+clock gates, clock muxes, reset synchronizer    13       2      404         14
+total                                           39,371   5,520  619,780     49,058
+==============================================  =======  =====  ==========  ==============
+
+Three bands take 49,058 cells and 760,805 um2. Each band adds 9,687 cells. About 7,500 of them are in the front ends, and most of the rest in the FIR, the history writer, the power accumulator, the fitter and the register file. Four bands would come to about 58,700 cells, which is an extrapolation from that step and was not synthesized. Two bands lie nearest 32,000, so N_BANDS is 2.
+
+The front end is the main gap between the estimate and the result (7,434 cells a band against 4,500), while the average cell is smaller than planned (15.7 um2 without scan against 22 um2).
+
+Mapping in the flow
+~~~~~~~~~~~~~~~~~~~
+
+ABC's own script leaves ripple adders and array multipliers, and at two bands it missed placed timing by 4.51 ns, worst in the fitter's shared adder and the butterfly's multipliers. The flow therefore maps with a delay-first ABC script (``flow/abc_delay.script``). The first version of that script, with a Kogge-Stone adder map, gave 76,370 cells at three bands (commit 46ff493). The flow leaves the Kogge-Stone map out, because it cost about 2,300 cells a band front end, and without it placed timing misses by 0.16 ns at most (see "Trial placement").
+
+=======  ==============  ===========
+Commit   History macros  Logic cells
+=======  ==============  ===========
+b78fa92  2               52,450
+07ab48a  1               52,237
+=======  ==============  ===========
+
+Both counts leave out ABC's buffers, as above. At commit 07ab48a the flow's sizing step, after it removes ABC's buffers and adds tie cells, counts 53,072 standard cells with 772,249 um2 including the scan flops, and "Floorplan" derives the outline from those. Three bands would come to about 64,000 cells with this mapping, so two bands stay nearest 32,000 and N_BANDS stays at 2.
 
 Timing budgets
 --------------
@@ -430,6 +574,6 @@ inputs              ``host_rst_n``
 
 Inside the core the binding paths are the macro read paths. Read data leaves a macro 5.0 ns (256 words) to 6.6 ns (two-port 512x32) after its clock at the slow corner, and 6.9 ns with the 5% derate. ``DOUT`` therefore goes straight into a flop placed at the macro's pins, with nothing else in that cycle. That leaves 8.695 - 0.261 - 6.9 = 1.53 ns, and about 1.1 ns once the setup of that flop and the local skew are taken off.
 
-Macro inputs need 0.87 to 1.06 ns of hold at the slow corner and 0.35 to 0.42 ns at the fast one. The macros share the clock of their register groups with no early tap, so this hold is met with delay cells, about one ``sg13g2_dlygate4sd3_1`` (at least 0.54 ns at the slow corner) on each of about 1,150 functional and as many BIST macro inputs. These cells are counted in "Sizing".
+Macro inputs need 0.87 to 1.06 ns of hold at the slow corner and 0.35 to 0.42 ns at the fast one. The macros share the clock of their register groups with no early tap, so this hold is met with delay cells, about one ``sg13g2_dlygate4sd3_1`` (at least 0.54 ns at the slow corner) on each driven macro input. The nine macros have 862 functional and 873 BIST inputs, some of them tied, and the outline allows for 2,300 delay cells (see "Floorplan").
 
 The NCO phase accumulators and the CIC integrators are 32-bit loops that must close in one cycle, and a bin's read-add-write takes at most five cycles. Elsewhere a pipeline stage holds at most a 16 x 16 multiplier and an adder, which already take most of the 8.695 ns at the slow corner.

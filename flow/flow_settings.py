@@ -108,8 +108,8 @@ REGION_DENSITY = 0.40
 CLOCK_CORNER_WIDTH = 160.0
 EAST_COLUMN_WIDTH = 140.0
 MACRO_SIDE_GAP = 20.0
-# The front ends reach the FIR through the gap between the histories: 34 signals at two bands, plus
-# the clock and the south strip's share of the grid, so 200 um is ample.
+# From three bands the front ends reach the FIR through the gap between the two histories, with 33
+# signals a band and the NCO increments back. Beside the clock and the grid, 200 um is ample for that.
 HISTORY_GAP = 200.0
 
 # SCAN
