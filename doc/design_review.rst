@@ -104,3 +104,50 @@ The fixed plan was reviewed once more in the same way, and the four cases below 
      - moderate
      - RUNNING low is a gap, so every rising edge of RUN starts from empty state.
      - ``+test=startup``
+
+Review of the two-band change
+-----------------------------
+
+The change to two bands, one history macro, the rearranged tiers, the delay mapping and the shared butterfly multipliers was reviewed in the same way, by a reviewer who read only the requirements, the specification and the interface note. The six findings are below. Rows marked open are not fixed yet and stand as open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The host column stands beside tiers 2 to 4 only (961 um high, 116 um usable). Host link, packet engine and register file need 65,227 um2 at first synthesis, a density of 0.59, or about 0.73 after growth, against 0.40.
+     - serious
+     - Open. Planned: move the register file to the middle band and add the column to the density report. The placer has no fence, so the cells now spread into the neighbouring channels.
+     - trial placement density report (open)
+   * - R3-2
+     - The plan gave no enable for the unit clock gates, yet window writes, host spectrum reads after a stop, the loader's history reads and BIST all reach macros behind gates that nothing else opens.
+     - serious
+     - Already in the RTL: each gate opens for every requester of its macros (RUNNING or a clear edge, BIST_BUSY, a window write, a host read, the fitter). The specification now lists the enables.
+     - ``+test=bist``, ``+test=startup``, ``+test=spectrum_read``
+   * - R3-3
+     - Macros are driven from other clock branches (BIST controller and packet engine ungated, the fitter on its own gate), so a 0.3 ns branch imbalance turns -0.54 ns of input hold into -0.84 ns, and two delay cells per BIST input exceed the 2,300 allowed.
+     - moderate
+     - Open: hold is budgeted per branch after the clock tree and the allowance is derived again from the repaired count.
+     - hold slack at both corners after the clock tree (open)
+   * - R3-4
+     - The shared butterfly multipliers take their operand select from ``fft_busy`` without a register stage, and miss by 0.16 ns with ideal clocks. Skew and derate after the tree add to that.
+     - moderate
+     - Open: register the select one cycle ahead, with a copy per multiplier, if the repaired timing after the tree still misses.
+     - setup slack after the clock tree (open)
+   * - R3-5
+     - The virus power estimate of 40 to 60 mW rests on 33,400 cells at three bands. With 53,072 cells at two bands it becomes 53 to 80 mW, up to 11 mA per VDD pad.
+     - moderate
+     - Open: the grid is judged at the measured workload power of the final netlist, and sized for at least 67 mA until then.
+     - sign-off power and IR runs (open)
+   * - R3-6
+     - Seven of the 23 east pads lie north of the host column, three of them facing accumulator 0, and the plan gives the east order no direction.
+     - minor
+     - Open: state the order's direction and put supply pads and ``host_rst_n`` at the north end.
+     - floorplan check (open)
+
+The reviewer also found statements that the change left stale. The specification now states that the built design has 53,072 cells against the statement's estimate of about 32,000, and nine memories against eleven, both because the sizing rule chose two bands.

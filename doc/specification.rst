@@ -308,6 +308,22 @@ In ``shift`` mode ``test_mode`` is 1 and:
 
 All flops are on four chains, balanced across the domains. No chain ends on the first stage of a synchronizer.
 
+Clock gates
+~~~~~~~~~~~
+
+Each unit of the data path has its own clock gate in ``kenema_core``. A gate opens for every requester of the unit and its macros, and also for the one edge that applies a new clear, so a unit stops in its empty state. The packet engine, the register file, the BIST controller and the core sides of the FIFOs run on the ungated clock. GATES_OPEN holds every gate open, and ``test_mode`` forces them open through the test enable.
+
+=====================================  ====================================================================
+Gate                                   Open when
+=====================================  ====================================================================
+each band front end, NCO increments,   RUNNING, a clear edge, GATES_OPEN
+revolution timer
+FIR decimator, history writer          as above, or BIST_BUSY
+frame path (scheduler, loader, FFT,    as above, or a frame in progress, a host spectrum read, a window
+power accumulator)                     write, the fitter busy or a fit request
+fitter                                 the fitter busy, a fit request, a clear edge, GATES_OPEN
+=====================================  ====================================================================
+
 Pins and pad ring
 -----------------
 
@@ -530,6 +546,8 @@ total                                           39,371   5,520  619,780     49,0
 ==============================================  =======  =====  ==========  ==============
 
 Three bands take 49,058 cells and 760,805 um2. Each band adds 9,687 cells. About 7,500 of them are in the front ends, and most of the rest in the FIR, the history writer, the power accumulator, the fitter and the register file. Four bands would come to about 58,700 cells, which is an extrapolation from that step and was not synthesized. Two bands lie nearest 32,000, so N_BANDS is 2.
+
+The statement of work expects about 32,000 cells and eleven SRAMs, both figures of the three-band plan. The built design departs from both: it has 53,072 standard cells at two bands with the delay mapping, and nine memories, because the sizing rule chose two bands and one history macro holds both of them.
 
 The front end is the main gap between the estimate and the result (7,434 cells a band against 4,500), while the average cell is smaller than planned (15.7 um2 without scan against 22 um2).
 
