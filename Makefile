@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/kenema.toml
 
-.PHONY: all ci lock bench function model-test mutants coverage early signoff clean
+.PHONY: all ci prove-scan prove-scan-cases lock bench function model-test mutants coverage early signoff clean
 
 all: place
 
@@ -31,11 +31,20 @@ model-test:
 # FLOW
 include flow/flow.mk
 
+# The func mode exception on scan inputs rests on this proof.
+SLOW_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+prove-scan: place
+	python3 flow/prove_scan_exception.py $(SLOW_STDCELL_LIB) build/flow/place.def
+
+prove-scan-cases: place
+	! python3 flow/prove_scan_exception.py tests/cases/scan_flop_leaks_scd.lib build/flow/place.def
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: model-test function flow-ci early
+ci: model-test function flow-ci prove-scan prove-scan-cases early
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full

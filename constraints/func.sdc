@@ -91,6 +91,8 @@ set_false_path -hold -from $host_tx_fifo -to [get_clocks host_clk]
 # Every flop takes its scan input only while scan_en is high, which this mode holds low, but the
 # kit's scan flops check that input without a condition. The chains link flops of all three domains,
 # so their scan inputs get the crossing bound and no hold check here. Shift mode times them in full.
+# flow/prove_scan_exception.py proves from Liberty that no placed scan flop's next state depends
+# on its scan input while its scan enable is low.
 set scan_inputs [get_pins */SCD]
 set_max_delay 8.695 -ignore_clock_latency -to $scan_inputs
 set_false_path -hold -to $scan_inputs
