@@ -4,14 +4,16 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 ![Placed design](runs/placement.png)
 
-The design is **not signed off**. It is placed with its pads, macros and scan chains; the clock tree, routing and sign-off are the next work.
+The design is **not signed off**. It is placed with its pads, macros and scan chains; the clock tree, routing, GDS and the full `signoff run` are the next work, and no gate-level simulation has run yet.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Longest frame, workload run | 4,000 core cycles | 3,417 | 9b3fcf5, `signoff run --only lock,design,bench` |
-| Bench runs on the RTL | all pass | 12 of 12 | 9b3fcf5, same run |
+| Longest frame, workload run | 4,000 core cycles | 3,417 | e407925, same run (`bench_frame_cycles`) |
+| Bench runs on the RTL | all pass | 12 of 12 | e407925, `bash .ci/run` on a clean clone (`make function`) |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 14 of 20 (70%) | e407925, same run |
+| RTL coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | e407925, same run |
 | Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 53,072 at 2 bands (about 64,000 at 3 with this mapping) | 07ab48a, `make flow-ci`, runs/04 |
 | Utilization (outline sizing, with tree and hold allowance) | 53% | 53.0% (0.496 placed before the tree) | 07ab48a, runs/04 |
 | func setup WNS, slow corner, placed | within 5% of 8.695 ns (-0.43 ns) | -0.16 ns | 07ab48a, runs/04 |
@@ -21,6 +23,14 @@ The design is **not signed off**. It is placed with its pads, macros and scan ch
 | Clock skew | 0.6 ns | not measured yet | |
 | Static IR drop, virus | 1.6% of 1.2 V | not measured yet | |
 | DRC, LVS | clean | not run yet | |
+
+## Open items
+
+- Clock tree, hold repair, routing, antenna repair, fill, GDS with seal ring and metal fill, and the full sign-off run have not been run.
+- Static IR drop, power, DRC, LVS, equivalence, crossings and gate-level simulation are therefore unmeasured.
+- Design review of the two-band change (doc/design_review.rst): R3-1 (host column density), R3-3 (macro hold across clock branches), R3-4 (shared multiplier select, -0.16 ns at placement), R3-5 (virus power estimate) and R3-6 (east pad order) are open.
+- Ten mutants survive, most of them in paths that the pins cannot reach (BIST failure compare, counters past 1,024 frames); the bench cannot inject a memory fault, so BIST failure reporting is not exercised.
+- The RTL is not frozen yet.
 
 ## Building and testing
 
