@@ -1,6 +1,7 @@
 # PATHS
-# The views of one routed database, the flow's by default: make handoff HANDOFF_DB=build/eco/final.odb
-HANDOFF_DB ?= $(FLOW_BUILD)/final.odb
+# The views come from the drop ECO's database, which is the one signed off last. Another routed
+# database can be named: make handoff HANDOFF_DB=build/flow/final.odb
+HANDOFF_DB ?= build/eco/eco.odb
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_OPENROAD := HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -exit -threads 2

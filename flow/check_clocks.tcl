@@ -28,7 +28,8 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $database
-source $platform/setRC.tcl
+source [file dirname [info script]]/kit_rc.tcl
+set_kit_rc {} $corner
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -53,7 +54,8 @@ if {$routed} {
   extract_parasitics -ext_model_file $rules
   set spef [file rootname $report].spef
   write_spef $spef
-  read_spef $spef
+  corner_spef $spef $corner $spef.$corner
+  read_spef $spef.$corner
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement

@@ -281,18 +281,17 @@ if strays:
     fail(f"{len(strays)} cells of the host units lie west of the host column, {strays[0]} first")
 
 # ROUTING LAYERS
-# Signals stay on Metal2 to TopMetal1, the clock on Metal2 to Metal5, and TopMetal2 carries the grid
-# and the bond pads only.
+# Signals and the clock stay on Metal2 to TopMetal1, and TopMetal2 carries the grid and the bond
+# pads only.
 technology = block.getTech()
 lowest = technology.findLayer(settings["min_routing_layer"])
 highest = technology.findLayer(settings["max_routing_layer"])
 clock_highest = technology.findLayer(settings["clock_max_routing_layer"])
 top_metal1 = technology.findLayer("TopMetal1")
-metal5 = technology.findLayer("Metal5")
 if highest.getRoutingLevel() > top_metal1.getRoutingLevel() or block.getMaxRoutingLayer() > top_metal1.getRoutingLevel():
     fail(f"signal routing reaches above TopMetal1 (level {block.getMaxRoutingLayer()})")
-if clock_highest.getRoutingLevel() > metal5.getRoutingLevel():
-    fail(f"clock routing reaches above Metal5 ({clock_highest.getName()})")
+if clock_highest.getRoutingLevel() > top_metal1.getRoutingLevel():
+    fail(f"clock routing reaches above TopMetal1 ({clock_highest.getName()})")
 if block.getMinRoutingLayer() != lowest.getRoutingLevel() or block.getMaxRoutingLayer() != highest.getRoutingLevel():
     fail("the database's routing layers differ from the flow settings")
 

@@ -12,7 +12,6 @@ proc open_corners {odb} {
     read_liberty -corner fast $lib
   }
   read_db $odb
-  source $platform/setRC.tcl
-  set_top_layer_rc
+  set_kit_rc {slow fast}
   set_dont_use $dont_use_cells
 }

@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads 8
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
 
-FLOW_TCL := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sizing.tcl $(FLOW_DIR)/session.tcl
+FLOW_TCL := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sizing.tcl $(FLOW_DIR)/kit_rc.tcl $(FLOW_DIR)/session.tcl
 FLOW_PYTHON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sizing.tcl $(FLOW_DIR)/flow_settings.py
 
 # A stage reruns only when the content of its inputs changes: its stamp is rewritten only when the
@@ -38,7 +38,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUIL
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/5_2_detail_route.odb
-fix: $(FLOW_BUILD)/5_3_fix.odb
+fix: $(FLOW_BUILD)/5_5_fix_route.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 
 flow-ci: place flow-check flow-check-cases
@@ -136,23 +136,33 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/stamps/detail_route
 	$(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_detail_route.log $(FLOW_DIR)/detail_route.tcl
 
 # FIX ON THE ROUTED DATABASE
-# The last setup, hold, slew and capacitance misses are repaired with the routed wires, and only
-# the changed nets are routed again. The rerouted nets still break the routing rules (6 markers
-# after the first round, 18 after the third), so the final views are taken from the detailed route
-# and this stage runs on its own with make fix.
+# The last setup, hold, slew and capacitance misses in func mode are repaired with the extracted
+# wires of the detailed route, and the die is routed again, with the shift mode's hold repaired on
+# its global route. A SPEF pin that the session cannot find means lost parasitics, so it stops
+# the stage.
 $(FLOW_BUILD)/stamps/fix_extract: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_DIR)/fix_extract.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
-$(FLOW_BUILD)/5_2_detail_route.spef: $(FLOW_BUILD)/stamps/fix_extract
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_fix_extract.log $(FLOW_DIR)/fix_extract.tcl
+$(FLOW_BUILD)/5_3_named.odb: $(FLOW_BUILD)/stamps/fix_extract
+	FIX_INPUT=$(FLOW_BUILD)/5_2_detail_route.odb FIX_NAMED=$@ FIX_SPEF=$(FLOW_BUILD)/5_3_named.spef \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_extract.log $(FLOW_DIR)/fix_extract.tcl
 
-$(FLOW_BUILD)/stamps/fix: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route.spef $(FLOW_DIR)/fix.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+$(FLOW_BUILD)/stamps/fix: $(FLOW_BUILD)/5_3_named.odb $(FLOW_DIR)/fix.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 
-$(FLOW_BUILD)/5_3_fix.odb: $(FLOW_BUILD)/stamps/fix
-	$(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_4_fix.log $(FLOW_DIR)/fix.tcl
+$(FLOW_BUILD)/5_4_fix_placed.odb: $(FLOW_BUILD)/stamps/fix
+	FIX_INPUT=$(FLOW_BUILD)/5_3_named.odb FIX_SPEF=$(FLOW_BUILD)/5_3_named.spef FIX_OUTPUT=$@ \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_fix.log $(FLOW_DIR)/fix.tcl
+	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_4_fix.log; then rm -f $@; false; fi
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
+$(FLOW_BUILD)/stamps/fix_route: $(FLOW_BUILD)/5_4_fix_placed.odb $(FLOW_DIR)/fix_route.tcl $(CORNER_TCL) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/5_5_fix_route.odb: $(FLOW_BUILD)/stamps/fix_route
+	FIX_INPUT=$(FLOW_BUILD)/5_4_fix_placed.odb FIX_OUTPUT=$@ \
+	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_5_fix_route.log $(FLOW_DIR)/fix_route.tcl
+
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_5_fix_route.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final

@@ -37,6 +37,97 @@ report_worst_slack -min
 # Routed wires replace the placement estimate, so setup and hold are repaired once more on the
 # global route, and only the touched nets are routed again.
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree stage balances its regions with placement estimates, but the H-tree's branches go around
+# the macro tiers, and the extracted tree spread its taps by 0.91 ns against 0.37 ns estimated.
+# Each region root gets delay buffers again for the time that its sinks are early on average, here
+# against the routed tree. Clock buffers are the only cells that a walk from the pad passes through.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_roots {} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+      set pending [list [[[$iterm getInst] findITerm p2c] getNet]]
+    }
+  }
+  set roots {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_slgcp* $master] || [string match clock_region_* [$inst getName]]} {
+        lappend roots $iterm
+      } elseif {[string match sg13g2_buf* $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $roots
+}
+
+proc region_mean {root} {
+  set inst [$root getInst]
+  set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  set pending [list [$output getNet]]
+  set times {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [clock_loads $net] {
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm X] getNet]
+        continue
+      }
+      set arrival [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
+}
+
+# insert_buffer legalizes each new buffer, and the detailed placer must be set up for that first.
+detailed_placement
+set balance_stage 0.13
+set balance_buffers 0
+set means {}
+foreach root [clock_roots] {
+  set mean [region_mean $root]
+  if {$mean ne ""} {
+    lappend means [list $root $mean]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+set earliest [tcl::mathfunc::min {*}[lmap entry $means {lindex $entry 1}]]
+puts [format "clock balance: %d regions, means %.3f to %.3f ns" [llength $means] $earliest $latest]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach entry $means {
+  lassign $entry root mean
+  set count [expr {int(round(($latest - $mean) / $balance_stage))}]
+  set inst [$root getInst]
+  set pin "[$inst getName]/[[$root getMTerm] getName]"
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$root getNet] getName] -load_pins [get_pins $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_balance -net_name clock_balance_net
+    incr balance_buffers
+  }
+}
+puts "clock balance: $balance_buffers buffers"
+
 set_max_fanout 8 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

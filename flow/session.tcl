@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/sizing.tcl
+source $::env(FLOW_DIR)/kit_rc.tcl
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
@@ -10,13 +11,7 @@ proc open_stage {odb} {
     read_liberty $lib
   }
   read_db $odb
-  source $platform/setRC.tcl
-  set_top_layer_rc
+  set_kit_rc
   set_dont_use $dont_use_cells
 }
 
-# The platform's wire model stops at Metal5. TopMetal1 takes its sheet resistance and capacitance
-# from the technology LEF at its 1.64 um width, scaled as the platform scales Metal5.
-proc set_top_layer_rc {} {
-  set_layer_rc -layer TopMetal1 -resistance 1.7E-05 -capacitance 1.1E-04
-}

@@ -32,11 +32,12 @@ set macro_halo 40.0
 set macro_orientations {R0 MX}
 
 # ROUTING
-# Signals may climb to TopMetal1, the only vertical layer that crosses the macro tiers. The clock
-# stays on Metal2 to Metal5.
+# Signals and the clock may climb to TopMetal1, the only vertical layer that crosses the macro
+# tiers. With the clock held to Metal5, the H-tree's vertical branches went around the tiers at up
+# to 2.4 times their half-perimeter.
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
-set clock_max_routing_layer Metal5
+set clock_max_routing_layer TopMetal1
 
 # PLACEMENT
 set place_density 0.60
