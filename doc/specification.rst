@@ -436,11 +436,29 @@ Halos are 40 um on every side of a macro. The gaps between macro sides in tiers 
 Routing
 ~~~~~~~
 
-Signals route on Metal2 to TopMetal1 and the clock on Metal2 to Metal5. TopMetal2 carries the grid and the bond pads. The SRAMs block Metal1 to Metal3 and most of Metal4, and no Metal4 track runs free across a macro, so over a tier the only vertical layer is TopMetal1, at one 1.64 um wire every 3.28 um between the grid's straps. Without it every net between the north channel and the middle band went around tier 2, which spans the core, and 444 routed nets were longer than twice their half-perimeter (the first ``make signoff``).
+Signals and the clock route on Metal2 to TopMetal1. TopMetal2 carries the grid and the bond pads. The SRAMs block Metal1 to Metal3 and most of Metal4, and no Metal4 track runs free across a macro, so over a tier the only vertical layer is TopMetal1, at one 1.64 um wire every 3.28 um between the grid's straps. Without it every net between the north channel and the middle band went around tier 2, which spans the core, and 444 routed nets were longer than twice their half-perimeter (the first ``make signoff``).
 
 In a placement without the corridor about 390 nets cross tier 2, 200 of them within 400 um of its middle, where the fitter and register file meet the accumulators. TopMetal1 over the tier takes about 60 of them in global routing, so the rest need Metal2 and Metal4. The 70.6 um corridor gives about 200 vertical tracks on those two layers after the router's reductions.
 
 Global routing takes the Metal4 capacity over each macro to zero. The macro's own blockages leave about half of each routing cell free, but in pieces that no track crosses, so the global router went straight over the tiers while the detailed router went around them: the first sign-off flow estimated -0.04 ns at global route and measured -2.20 ns routed.
+
+The clock may use TopMetal1 as well. Held to Metal5, the H-tree's vertical branches went around the tiers, up to 2.4 times their half-perimeter, and their spread was the named source of the 0.80 ns skew of commit e47d031.
+
+Parasitics
+~~~~~~~~~~
+
+Every estimate and extraction in the flow uses the parasitics that sign-off times with (``flow/kit_rc.tcl``):
+
+- Via1 to Via4 take the technology LEF's 20 ohm a cut, TopVia1 4 ohm and TopVia2 2.2 ohm. The platform's wire model sets one tenth of that, and because ``set_layer_rc -via`` writes the technology layer, every later extraction in the session read it too.
+- Wire capacitance is 1.12 times the extracted value at the slow corner and 0.88 times at the fast corner, the kit's RC corners, which sign-off applies through the SPEF's ``C_UNIT``.
+- A net that has an instance's name (a clock tree buffer and the net that it drives) gets a suffix before extraction, since OpenSTA reads such a SPEF net as a pin and drops its parasitics (``STA-1652``). Fifty H-tree and region nets were lost so in the fix stage of commit e47d031.
+
+On the routed database of commit e47d031 the fix stage read -0.61 ns without these and -1.47 ns (TNS -51.01 ns) with them, which is the sign-off figure to the picosecond.
+
+Fix stage
+~~~~~~~~~
+
+The detailed route is followed by a fix stage in two sessions. The first (``flow/fix.tcl``) reads the extracted route, repairs slew, capacitance and fanout, then setup with a 0.1 ns margin and func hold with 0.08 ns, and legalizes only the new and resized cells. Routing only the changed nets again left router violations beside the new cells that further rounds did not clear, so the first session then removes every signal and clock wire. The second (``flow/fix_route.tcl``) routes the die globally, repairs shift hold on that route with a 0.1 ns margin, gives each scan data input that hold repair leaves behind one delay cell per 0.15 ns of miss, and routes the whole die again in detail.
 
 Trial placement
 ~~~~~~~~~~~~~~~
@@ -464,9 +482,9 @@ Timing after placement, at the slow corner with ideal clocks and placement paras
 Clock tree
 ----------
 
-``core_clk`` enters at the northwest corner (``flow/clock_tree.tcl``). The trunk runs down the free west edge of the core, clear of tier 1, and east along the middle band to the core centre: 1,757 um with three 16x buffers, one every 600 um, which keeps each buffer's input slew near 0.35 ns at the slow corner. From the centre an H-tree halves the core four times, across and then along, with a 16x buffer at each of its 31 branch points, down to 16 taps. A branch point that falls on a macro, a halo or a blockage moves to the nearest free edge. The 35 trunk and H-tree nets carry a rule of 0.40 um width and 0.42 um spacing on each of Metal2 to Metal5.
+``core_clk`` enters at the northwest corner (``flow/clock_tree.tcl``). The trunk runs down the free west edge of the core, clear of tier 1, and east along the middle band to the core centre: 1,757 um with three 16x buffers, one every 600 um, which keeps each buffer's input slew near 0.35 ns at the slow corner. From the centre an H-tree halves the core four times, across and then along, with a 16x buffer at each of its 31 branch points, down to 16 taps. A branch point that falls on a macro, a halo or a blockage moves to the nearest free edge. The 35 trunk and H-tree nets carry a rule of 0.40 um width and 0.42 um spacing on each of Metal2 to Metal5, and of 1.64 um width and spacing on TopMetal1.
 
-There are N_BANDS + 6 clock gates in the RTL, eight at two bands: one for each band front end and one each for the NCO increments, the FIR, the history writer, the frame path (scheduler, loader, FFT engine and power accumulator), the fitter and the revolution timer. The ADC capture, the host link, the packet engine, the register file and the BIST controller run on the ungated clock. Each gate is cloned into every tap's square that holds at least 24 of its registers. A square that a macro tier crosses is cut in two, and a group of more than 200 registers is halved. The free registers get a region buffer per square in the same way. At two bands this gives 43 clones and 16 region buffers. The clones share the gate's enable and test enable, so they open together. Every macro clock pin stays on the gate that carries the RTL's name, so that each clone drives flops only. Each gate moves next to the root buffer of its local tree, whose leaf clusters hold at most 8 sinks, the kit's fanout limit. Delay cells bring the early branches up to the latest with placement estimates. ``adc_clk`` and ``host_clk`` have small local trees from their test clock muxes beside their pads.
+There are N_BANDS + 6 clock gates in the RTL, eight at two bands: one for each band front end and one each for the NCO increments, the FIR, the history writer, the frame path (scheduler, loader, FFT engine and power accumulator), the fitter and the revolution timer. The ADC capture, the host link, the packet engine, the register file and the BIST controller run on the ungated clock. Each gate is cloned into every tap's square that holds at least 24 of its registers. A square that a macro tier crosses is cut in two, and a group of more than 200 registers is halved. The free registers get a region buffer per square in the same way. At two bands this gives 43 clones and 16 region buffers. The clones share the gate's enable and test enable, so they open together. Every macro clock pin stays on the gate that carries the RTL's name, so that each clone drives flops only. Each gate moves next to the root buffer of its local tree, whose leaf clusters hold at most 8 sinks, the kit's fanout limit. Delay cells bring the early branches up to the latest, first with placement estimates and again on the global route, where the branches that go around the tiers show (``flow/global_route.tcl``). ``adc_clk`` and ``host_clk`` have small local trees from their test clock muxes beside their pads.
 
 With placement parasitics at the slow corner, the tree meets both limits (``runs/clock_tree_levels.rst`` gives each level):
 

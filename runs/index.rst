@@ -116,5 +116,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 2,600 and more markers on the new via stacks
      - 55,279 synthesized (2 bands)
      - 901,970
+   * - :doc:`11_signoff_parasitics`
+     - 086f6cb
+     - GDS, sign-off and own checks in the working build
+     - -0.656 / -3.198
+     - +19.41
+     - +0.057
+     - 0
+     - 0
+     - 55,279 synthesized (2 bands)
+     - 915,660
 
 The bench runs are recorded in :doc:`bench`.

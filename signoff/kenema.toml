@@ -79,13 +79,6 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # CROSSINGS
-# The chain end comes first, so that the pointer entries below do not take it.
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_adc_capture.adc_data_q[12]"]
-to = ["scan_out[*]"]
-reason = "a scan chain ends on this ADC input register, and the tester reads scan_out only in shift mode, where every register runs on scan_clk"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rev_marker"]
