@@ -5,44 +5,92 @@ ECO_BASE ?= $(FLOW_BUILD)
 ECO_BUILD ?= build/eco
 ECO_CONFIG := signoff/kenema_eco.toml
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+ECO_ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads 8
 ECO_PYTHON := openroad -python -no_splash -exit -threads 4
 ECO_SIGNOFF_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BUILD)/eco.odb -D gds=$(ECO_BUILD)/eco.gds
 BEFORE_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BASE)/final.odb -D gds=$(ECO_BASE)/final.gds
 
-.PHONY: eco eco-before eco-signoff eco-map eco-levels eco-targets eco-clocks eco-bist-ir eco-virus eco-scan eco-cases
+.PHONY: eco eco-before eco-signoff eco-map eco-levels eco-targets eco-clocks eco-bist-ir eco-virus eco-scan eco-cases \
+  eco-straps-case
 
 eco: $(ECO_BUILD)/eco.gds
 
+# A step reruns only when the content of its inputs changes, as in the flow. The start database is
+# measured again only when the base database or the configuration's power table changes.
+define eco_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # BEFORE
 # Power and drop of the start database at virus power, with the ECO's own configuration.
-$(ECO_BUILD)/before/ir/VSS.voltage.csv: $(ECO_BASE)/final.odb $(ECO_CONFIG)
-	@mkdir -p $(ECO_BUILD)
+$(ECO_BUILD)/stamps/power: $(ECO_CONFIG) FORCE
+	@mkdir -p $(dir $@)
+	@sed -n '/^\[power\]/,/^\[\[/p' $(ECO_CONFIG) > $@.table
+	@if cmp -s $@.table $@; then rm $@.table; else mv $@.table $@; fi
+
+$(ECO_BUILD)/stamps/before: $(ECO_BASE)/final.odb $(ECO_BUILD)/stamps/power FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/before/ir/VSS.voltage.csv: $(ECO_BUILD)/stamps/before
 	$(SIGNOFF) run $(ECO_CONFIG) --only power,ir -j 4 $(BEFORE_VARS) --out $(ECO_BUILD)/before
 
 eco-before: $(ECO_BUILD)/before/ir/VSS.voltage.csv
 
-$(ECO_BUILD)/hot_spots.tsv: $(ECO_BUILD)/before/ir/VSS.voltage.csv eco/hot_spots.py
+$(ECO_BUILD)/stamps/spots: $(ECO_BUILD)/before/ir/VSS.voltage.csv eco/hot_spots.py FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/hot_spots.tsv: $(ECO_BUILD)/stamps/spots
 	$(ECO_PYTHON) eco/hot_spots.py $(ECO_BASE)/final.odb $(ECO_BUILD)/before --out $(ECO_BUILD)/hot_spots \
 	  > $(ECO_BUILD)/hot_spots.log 2>&1 || (tail -20 $(ECO_BUILD)/hot_spots.log; false)
 
 # STRAPS, CLOCK BUFFERS, ROUTING
-$(ECO_BUILD)/1_straps.odb: $(ECO_BUILD)/hot_spots.tsv eco/straps.py
+$(ECO_BUILD)/stamps/straps: $(ECO_BASE)/final.odb $(ECO_BUILD)/hot_spots.tsv eco/straps.py FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/1_straps.odb: $(ECO_BUILD)/stamps/straps
 	$(ECO_PYTHON) eco/straps.py $(ECO_BASE)/final.odb $(ECO_BUILD)/hot_spots.tsv $@ > $(ECO_BUILD)/straps.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/straps.log; false)
 	tail -1 $(ECO_BUILD)/straps.log
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/1_straps.odb eco/eco.tcl $(FLOW_TCL)
+$(ECO_BUILD)/stamps/route: $(ECO_BUILD)/1_straps.odb eco/eco.tcl $(FLOW_TCL) FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/2_placed.odb: $(ECO_BUILD)/stamps/route
 	@mkdir -p $(ECO_BUILD)/reports
 	ECO_DIR=$(ECO_BUILD) ECO_SPOTS=$(ECO_BUILD)/hot_spots.tsv BUILD_DIR=$(ECO_BUILD) \
 	  $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log eco/eco.tcl > /dev/null || (tail -20 $(ECO_BUILD)/eco.log; false)
 	grep -E '^eco:|antenna nets' $(ECO_BUILD)/eco.log
+
+# HOLD AND ROUTE
+# Hold is repaired in each mode in a session of its own, func first, on a global route. The shift
+# session then routes the whole die, on eight threads.
+$(ECO_BUILD)/stamps/func: $(ECO_BUILD)/2_placed.odb eco/hold.tcl constraints/func.sdc $(FLOW_DIR)/corners.tcl $(FLOW_TCL) FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/3_func.odb: $(ECO_BUILD)/stamps/func
+	ECO_DIR=$(ECO_BUILD) ECO_MODE=func ECO_INPUT=$(ECO_BUILD)/2_placed.odb BUILD_DIR=$(ECO_BUILD) \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/hold_func.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_func.log; false)
+	grep -E '^eco:' $(ECO_BUILD)/hold_func.log
+
+$(ECO_BUILD)/stamps/shift: $(ECO_BUILD)/3_func.odb eco/hold.tcl constraints/shift.sdc FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/shift
+	ECO_DIR=$(ECO_BUILD) ECO_MODE=shift ECO_INPUT=$(ECO_BUILD)/3_func.odb BUILD_DIR=$(ECO_BUILD) \
+	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/hold_shift.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_shift.log; false)
+	grep -E '^eco:|antenna nets' $(ECO_BUILD)/hold_shift.log
 
 $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.spef: $(ECO_BUILD)/eco.odb
 	test -s $@
 
 # The stream takes the views that the start database was made with. The flow's own makefiles are
 # read alone, since this file's rule for the same GDS would otherwise call itself.
-$(ECO_BUILD)/eco.gds: $(ECO_BUILD)/eco.def
+$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/eco.def $(ECO_BASE)/reports/views.txt FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/eco.gds: $(ECO_BUILD)/stamps/gds
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/gds.mk gds \
 	  DEF=$(ECO_BUILD)/eco.def GDS=$(ECO_BUILD)/eco.gds GDS_VIEWS=$(ECO_BASE)/reports/views.txt
 
@@ -108,3 +156,14 @@ eco-cases: eco-virus
 	! python3 scripts/virus.py --config tests/cases/virus_whole_run.toml --out $(ECO_BUILD)/virus --reuse \
 	  > $(ECO_BUILD)/cases/virus_whole_run.log 2>&1
 	grep "is not the virus power" $(ECO_BUILD)/cases/virus_whole_run.log
+	$(MAKE) --no-print-directory eco-straps-case
+
+# A grid whose stack has a Via1 cut narrower than the kit's must stop the straps before any is drawn.
+eco-straps-case:
+	@mkdir -p $(ECO_BUILD)/cases
+	printf 'read_lef %s\nread_def %s\nwrite_db %s\n' $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  tests/cases/eco_narrow_cut.def $(ECO_BUILD)/cases/eco_narrow_cut.odb > $(ECO_BUILD)/cases/eco_narrow_cut.tcl
+	$(ECO_OPENROAD) $(ECO_BUILD)/cases/eco_narrow_cut.tcl > $(ECO_BUILD)/cases/eco_narrow_cut_db.log 2>&1
+	! $(ECO_PYTHON) eco/straps.py $(ECO_BUILD)/cases/eco_narrow_cut.odb tests/cases/eco_narrow_cut.tsv \
+	  $(ECO_BUILD)/cases/eco_narrow_cut_out.odb > $(ECO_BUILD)/cases/eco_narrow_cut.log 2>&1
+	grep "not the kit's 190 by 190" $(ECO_BUILD)/cases/eco_narrow_cut.log

@@ -37,7 +37,6 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-global_route -start_incremental
 
 # NETS UNDER THE NEW STRAPS
 set stream [open $eco/1_straps.ripped.txt]
@@ -152,44 +151,20 @@ if {[llength $distances]} {
 puts [format "eco: %d clock buffers moved, at most %.1f um, %d nets under the straps and %d of the moved buffers to route again" \
   [llength $moved] $largest [llength $in_the_way] $unwired]
 
-global_route -end_incremental -congestion_report_file $eco/reports/congestion_eco.rpt
-
-# DETAILED ROUTE
-detailed_route -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-set antenna_rounds 0
-while {[check_antennas -report_file $eco/reports/eco_antenna.rpt] > 0 && $antenna_rounds < 5} {
-  repair_antennas -iterations 1 -ratio_margin 10
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
+# WIRES
+# The router does not rebuild a wide clock wire that it rips up in an incremental route: with every
+# net of a non-default rule routed again whole, 27 trunk and H-tree nets still came out open. So
+# every signal and clock wire is removed here, and the last hold session routes the whole die.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
 }
-
-# FILL CELLS
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+puts "eco: $unwired nets to route again"
 global_connect
-check_placement -verbose
-check_power_grid -net VDD -error_file $eco/reports/grid_VDD.rpt
-check_power_grid -net VSS -error_file $eco/reports/grid_VSS.rpt
-set antenna_nets [check_antennas -report_file $eco/reports/antenna_final.rpt]
-puts "antenna nets: $antenna_nets"
-
-# KIT RESISTANCES
-# The flow's wire model is in the database's layer resistances, and the project's own drop scripts
-# read them from there, so the database is written with the kit's values.
-source [file dirname [file normalize [info script]]]/kit_resistance.tcl
-set tech [ord::get_db_tech]
-dict for {name value} [kit_resistances $tech_lef] {
-  [$tech findLayer $name] setResistance $value
-}
-
-# VIEWS
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db $eco/eco.odb
-write_def $eco/eco.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco/eco.v
-write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco/eco_pg.v
+write_db $eco/2_placed.odb
 
 set report [open $eco/reports/moved_clock_buffers.txt w]
 foreach name $moved {
@@ -199,9 +174,3 @@ foreach name $moved {
     [expr {$ly / double($dbu)}] [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}]]
 }
 close $report
-
-# PARASITICS
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $eco/eco.spef

@@ -16,8 +16,8 @@ gds = "$gds"
 # FROZEN
 [frozen]
 start = "$base/final.odb"
-keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline"]
-reason = "the drop ECO adds supply straps and via stacks and moves clock buffers by a few microns; logic, connections, ports, pins and outline stay"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the drop ECO adds supply straps and via stacks, moves clock buffers by a few microns and adds the hold buffers (eco_hold_*) that the moves need in func and shift mode, with antenna diodes where the reroute needs them; logic, ports, pins and outline stay"
 
 # CORNERS
 [[corner]]
@@ -100,13 +100,6 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # CROSSINGS
-# The chain end comes first, so that the pointer entries below do not take it.
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_adc_capture.adc_data_q[12]"]
-to = ["scan_out[*]"]
-reason = "a scan chain ends on this ADC input register, and the tester reads scan_out only in shift mode, where every register runs on scan_clk"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rev_marker"]

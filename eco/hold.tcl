@@ -1,0 +1,192 @@
+source $::env(FLOW_DIR)/corners.tcl
+set eco $::env(ECO_DIR)
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+open_corners $input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists clock_max_routing_layer]} {
+  set clock_top $clock_max_routing_layer
+} else {
+  set clock_top $max_routing_layer
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$clock_top
+
+set hold_margin [dict get {func 0.08 shift 0.1} $mode]   ;# ns, at the slow and the fast corner
+set last_mode shift                    ;# the mode whose session routes the new cells of both
+
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# TIMING
+# The ECO's database has no signal wires, so both modes are timed on a global route with the
+# settings of the flow's global route stage, Metal4 over the macros included.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
+  }
+}
+global_route -congestion_iterations 50 -congestion_report_file $eco/reports/congestion_$mode.rpt
+estimate_parasitics -global_routing
+
+remove_fillers
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+puts "eco $mode before hold repair:"
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD REPAIR
+# Setup slack is left as the start database has it, so no cell goes on a path that would then miss setup.
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
+# repair_timing leaves a few scan data inputs between distant branches of the tree (RSZ-0064). Each
+# gets delay cells at its own pin, one for every 0.15 ns that it misses the margin by. Scan data
+# inputs are only timed in shift mode, where setup has over 18 ns of slack.
+if {$mode eq "shift"} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "SCD"} {
+      continue
+    }
+    set count [expr {int(ceil(($hold_margin - [get_property $path slack]) / 0.15))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name scan_hold -net_name scan_hold_net
+    }
+  }
+}
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])]} {
+    set name eco_hold_${mode}_[llength $added]
+    $inst rename $name
+    lappend added $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 2] ne "PLACED"} {
+    continue
+  }
+  $inst setPlacementStatus [expr {[info exists before([$inst getName])] ? "LOCKED" : "PLACED"}]
+}
+detailed_placement
+foreach name [array names before] {
+  if {[lindex $before($name) 2] eq "PLACED"} {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
+foreach name [array names before] {
+  if {[[$block findInst $name] getLocation] ne [lindex $before($name) 1]} {
+    stop "cell $name moved in legalization"
+  }
+}
+
+puts "eco $mode after hold repair:"
+report_worst_slack -max
+report_worst_slack -min
+
+puts [format "eco: %d hold cells in %s mode" [llength $added] $mode]
+
+set report [open $eco/reports/hold_cells_$mode.txt w]
+foreach name $added {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set driven ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driven [[$iterm getNet] getName]
+    }
+  }
+  puts $report [format "%-24s %-24s %9.2f %9.2f  %s" $name [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $driven]
+}
+close $report
+
+# The new nets take their guides in the session that made them.
+global_route -end_incremental -congestion_report_file $eco/reports/congestion_hold_$mode.rpt
+if {$mode ne $last_mode} {
+  global_connect
+  write_db $eco/3_$mode.odb
+  exit
+}
+
+# ROUTE
+# The whole die, from the guides of this session.
+detailed_route -output_drc $eco/reports/hold_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# A delay cell next to a macro input leaves a long Metal2 run on the macro's side, so diodes go in
+# as in the first route, with every other cell locked, and are renamed after the router's last run.
+set antenna_rounds 0
+while {[check_antennas -report_file $eco/reports/hold_antenna.rpt] > 0 && $antenna_rounds < 5} {
+  set cells_before_diodes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend cells_before_diodes $inst
+    }
+  }
+  repair_antennas -iterations 1 -ratio_margin 10
+  detailed_placement
+  foreach inst $cells_before_diodes {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_route -output_drc $eco/reports/hold_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])] && ![string match eco_hold_* [$inst getName]]} {
+    $inst rename eco_antenna_hold_$diodes
+    incr diodes
+  }
+}
+puts "eco: $diodes antenna diodes after the hold cells"
+
+# FILL CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_power_grid -net VDD -error_file $eco/reports/grid_VDD.rpt
+check_power_grid -net VSS -error_file $eco/reports/grid_VSS.rpt
+set antenna_nets [check_antennas -report_file $eco/reports/antenna_final.rpt]
+puts "antenna nets: $antenna_nets"
+
+# KIT RESISTANCES
+# The flow's wire model is in the database's layer resistances, and the project's own drop scripts
+# read them from there, so the database is written with the kit's values.
+source [file dirname [file normalize [info script]]]/kit_resistance.tcl
+set tech [ord::get_db_tech]
+dict for {name value} [kit_resistances $tech_lef] {
+  [$tech findLayer $name] setResistance $value
+}
+
+# VIEWS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $eco/eco.odb
+write_def $eco/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco/eco.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco/eco_pg.v
+
+# PARASITICS
+set_kit_rc
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $eco/eco.spef
