@@ -64,6 +64,26 @@ The fix stage now runs between the detailed route and the final views. The first
 
 Repair counted 14 buffers on long nets and 10 resized cells as closing the setup miss, but the nets that it changed were estimated from their placement, which runs straight over the tiers. The routed paths (``runs/worst_paths.txt``) run from the packet engine's command decode through the register file's read mux, where an ``sg13g2_a221oi_1`` drives 83 fF and an ``sg13g2_nand4_1`` 70 fF at slews of 1.66 and 1.42 ns. A trial that estimates changed nets from the session's global route instead is recorded below.
 
+Trial: global-route estimates for the changed nets
+---------------------------------------------------
+
+After this flow, ``flow/fix.tcl`` was changed so that the nets that repair touches take their global route's parasitics instead of a placement estimate: the session removes every wire first, routes the die globally with the settings of the global route stage, estimates every net from that route and then reads the extracted SPEF over it. The setup margin went up to 0.2 ns. The trial ran the fix stage and the whole-die route by hand on ``build/flow/5_3_named.odb`` in a folder of its own, and timed the result with the flow's extraction at the sign-off corners (the method that read sign-off's -1.47 ns to the picosecond above). Sign-off has not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix stage
+     - after repair, as the session estimated
+     - after the whole-die route, extracted
+   * - placement estimates for changed nets (this flow)
+     - +0.15 ns
+     - -0.656 / -3.198 ns (sign-off)
+   * - global-route estimates for changed nets (trial)
+     - +0.01 ns (``RSZ-0062``, margin not reached)
+     - -0.41 / -2.02 ns, hold +0.06 ns
+
+The trial's repair found 20 endpoints where the first found 46, with 22 buffers from ``repair_design`` and 15 resized cells. The changed script is the flow's fix stage from the commit after this run, so the next ``make`` builds it.
+
 Sign-off
 --------
 
