@@ -6,7 +6,7 @@ This note defines what is seen at the pins, in the registers and in the packets 
 Pins
 ----
 
-All signal pads are 1.2 V core-side CMOS behind the kit's input and 16 mA output pad cells. Buses are little-endian (bit 0 is the least significant bit).
+All signal pads are 3.3 V CMOS: the kit's input and 16 mA output pad cells switch at ``IOVDD`` (3.3 V) and shift the levels to and from the 1.2 V core. Buses are little-endian (bit 0 is the least significant bit).
 
 ================  =====  ==============  ===========================================================
 Pin               Dir    Clock           Function

@@ -458,7 +458,7 @@ On the routed database of commit e47d031 the fix stage read -0.61 ns without the
 Fix stage
 ~~~~~~~~~
 
-The detailed route is followed by a fix stage in two sessions. The first (``flow/fix.tcl``) reads the extracted route, repairs slew, capacitance and fanout, then setup with a 0.1 ns margin and func hold with 0.08 ns, and legalizes only the new and resized cells. Routing only the changed nets again left router violations beside the new cells that further rounds did not clear, so the first session then removes every signal and clock wire. The second (``flow/fix_route.tcl``) routes the die globally, repairs shift hold on that route with a 0.1 ns margin, gives each scan data input that hold repair leaves behind one delay cell per 0.15 ns of miss, and routes the whole die again in detail.
+The detailed route is followed by a fix stage in two sessions. Routing only the changed nets again left router violations beside the new cells that further rounds did not clear, so the die is routed again whole. The first session (``flow/fix.tcl``) removes every signal and clock wire, routes the die globally and reads the extracted route over that estimate, at each corner's capacitance. It repairs slew, capacitance and fanout, then setup with a 0.2 ns margin and func hold with 0.08 ns, and legalizes only the new and resized cells. A net that repair changes takes its global route's parasitics, since a placement estimate runs straight over the tiers. The second session (``flow/fix_route.tcl``) routes the die globally, repairs shift hold on that route with a 0.1 ns margin, gives each scan data input that hold repair leaves behind one delay cell per 0.15 ns of miss, and routes the whole die again in detail.
 
 Trial placement
 ~~~~~~~~~~~~~~~
@@ -500,7 +500,7 @@ leaves         0.5                             0.46
 total          3.15                            3.09, skew 0.37
 =============  ==============================  ========================
 
-The pad level holds the pad cell and the ``sg13g2_buf_4`` that the constraints put in front of every input as the board's driver. Skew is held to 0.6 ns over all flop and macro clock pins of a clock, OCV included. About 0.19 ns of it is the 5% derate on the 1.9 ns below the trunk end. The routed figures are in the run records: the H-tree's vertical branches still go around the macro tiers, where the placement estimate runs straight.
+The pad level holds the pad cell and the ``sg13g2_buf_4`` that the constraints put in front of every input as the board's driver. Skew is held to 0.6 ns over all flop and macro clock pins of a clock, OCV included. About 0.19 ns of it is the 5% derate on the 1.9 ns below the trunk end. On the routed and extracted database of commit 086f6cb, with the H-tree allowed onto TopMetal1 and balanced again on the global route, the tree reaches 3.145 ns of insertion and 0.503 ns of skew at the slow corner, and 1.345 ns and 0.210 ns at the fast corner (run record "Sign-off parasitics in the flow").
 
 Power grid and IR drop
 ----------------------

@@ -12,22 +12,24 @@ The flow stitches the chains after global placement, by location, so each chain 
 
     openroad -python -no_splash -exit scripts/scan_description.py build/eco/eco.odb --out build/eco/scan_description.txt
 
-On the first routed database it found 5,446 flops:
+On the ECO database (ECO scripts of commit cccecbc on the level of commit 086f6cb) it found 5,446 flops:
 
 =====  ==============  ===============  =====  ==============================================================
 Chain  Input           Output           Flops  First flop (at scan_in) and last flop (at scan_out)
 =====  ==============  ===============  =====  ==============================================================
-0      ``scan_in[0]``  ``scan_out[0]``  1,361  ``u_core.u_fft_engine.bank_data[65]_reg``,
-                                               ``u_core.u_tune_fitter.integral[18]_reg``
-1      ``scan_in[1]``  ``scan_out[1]``  1,362  ``u_core.u_power_accumulator.write_enable[1]_reg``,
-                                               ``u_core.g_band[0].u_band_frontend.u_cic.comb_delay2[16]_reg``
-2      ``scan_in[2]``  ``scan_out[2]``  1,361  ``u_core.g_band[0].u_band_frontend.u_cic.comb_delay2[48]_reg``,
-                                               ``u_core.g_band[0].u_band_frontend.u_cic.out_i[1]_reg``
-3      ``scan_in[3]``  ``scan_out[3]``  1,362  ``u_core.g_band[0].u_band_frontend.u_cic.out_q[1]_reg``,
-                                               ``u_core.u_adc_capture.u_fifo.wr_gray[2]_reg``
+0      ``scan_in[0]``  ``scan_out[0]``  1,361  ``u_core.u_host_link.u_rx_fifo.rd_gray[2]$_DFF_PN0_``,
+                                               ``u_core.u_tune_fitter.tune[23]$_DFFE_PN0P_``
+1      ``scan_in[1]``  ``scan_out[1]``  1,362  ``u_core.u_tune_fitter.tune[28]$_DFFE_PN0P_``,
+                                               ``u_core.u_revolution_timer.base_inc[36]$_DFFE_PN0P_``
+2      ``scan_in[2]``  ``scan_out[2]``  1,361  ``u_core.u_revolution_timer.base_inc[6]$_DFFE_PN0P_``,
+                                               ``u_core.g_band[0].u_band_frontend.u_cic.integrator1[35]$_DFFE_PN0P_``
+3      ``scan_in[3]``  ``scan_out[3]``  1,362  ``u_core.g_band[0].u_band_frontend.u_cic.integrate2$_DFF_PN0_``,
+                                               ``u_core.u_fir_decimator.accumulator_q[11]$_DFFE_PN0P_``
 =====  ==============  ===============  =====  ==============================================================
 
-The drop ECO moves clock buffers and adds supply metal only, so the chains of the ECO database are the same. Run the script on the database that goes to the tester, since any later re-stitch changes the order.
+``doc/scan_description.txt`` is that file. The chains are stitched by location after global placement, so their order and their end flops change with every placement.
+
+The drop ECO moves clock buffers and adds supply metal and hold cells, and keeps the chain order of its start database. Run the script on the database that goes to the tester, since any later re-stitch changes the order.
 
 Pins and sequence
 ~~~~~~~~~~~~~~~~~

@@ -126,7 +126,7 @@ Sign-off
      - 3,605,200 um
      - 3,596,200 um
 
-The BIST drop rose because ``scripts/bist_ir.tcl`` reads the database's own layer resistances, and the final database of commit e47d031 carried the platform's 2 ohm vias. The own checks passed scan shift, BIST and four-state simulation on the final netlist, the simulation cases, utilization, the clock check at both corners, the IR map, the BIST drop, the physical and GDS cases and the scan exception proof with its case. ``make ir-map`` ran once more after the sign-off run, because the own checks had started before its ``ir`` folder existed.
+The BIST drop rose because ``scripts/bist_ir.tcl`` reads the database's own layer resistances. The final database of commit e47d031 carried the platform's 2 ohm vias, and this one carries the LEF's 20 ohm, while its metal layers still hold the platform's wire model. The ECO database is written with the kit's resistances throughout, so its BIST figures are the ones to compare with the sign-off drop. The own checks passed scan shift, BIST and four-state simulation on the final netlist, the simulation cases, utilization, the clock check at both corners, the IR map, the BIST drop, the physical and GDS cases and the scan exception proof with its case. ``make ir-map`` ran once more after the sign-off run, because the own checks had started before its ``ir`` folder existed.
 
 What is still open
 ------------------

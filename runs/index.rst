@@ -126,5 +126,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,279 synthesized (2 bands)
      - 915,660
+   * - :doc:`12_drop_eco_reroute`
+     - 086f6cb base, ECO scripts of cccecbc
+     - ECO database, sign-off
+     - -0.920 / -2.006
+     - met
+     - +0.055
+     - 0
+     - 0
+     - 55,279 synthesized (2 bands)
+     - 918,490
 
 The bench runs are recorded in :doc:`bench`.
