@@ -4,7 +4,7 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 ![Routed layout with pads, seal ring and fill](runs/layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made: `make signoff` has not run from a clean checkout, and `signoff run signoff/kenema_eco.toml --release` has not run. The figures below come from the working build. The level `kenema` ran from the netlist to a sealed and filled GDS with the flow of commit 086f6cb (run record "Sign-off parasitics in the flow"), and the drop ECO `kenema_eco` ran on that database with the ECO scripts of commit cccecbc (run record "Drop ECO with the whole die routed again"). Both sign-off runs end in `SIGNOFF FAIL`. DRC, LVS, routing, the rtl and equivalence checks, crossings, the bench on RTL and netlists, power and the static drop pass at both levels, and hold is met in both modes at every corner. Func setup, slew, capacitance and one clock fanout stand open in `signoff/pending`. The RTL is frozen at commit 07ab48a: from there on every RTL change names its reason (a report, a review finding or a failing test), and none has been needed.
+The design is **not signed off**, and release 1.0 has not been made: `make signoff` has not run from a clean checkout, and `signoff run signoff/kenema_eco.toml --release` has not run. The figures below come from the working build. The level `kenema` ran from the netlist to a sealed and filled GDS with the flow of commit 086f6cb (run record "Sign-off parasitics in the flow"), and the drop ECO `kenema_eco` ran on that database with the ECO scripts of commit cccecbc (run record "Drop ECO with the whole die routed again"). The level's sign-off run ended in `SIGNOFF FAIL`: on setup, slew, capacitance and fanout, and on a stale crossing entry and two hold rows of the pending list, both since corrected (crossings passed when run again alone). The ECO's `--record` run ended in `SIGNOFF OPEN`, with only the level's setup, slew, capacitance and fanout misses open. DRC, LVS, routing, the rtl and equivalence checks, crossings, the bench on RTL and netlists, power and the static drop pass at both levels, and hold is met in both modes at every corner. Func setup, slew, capacitance and one clock fanout stand open in `signoff/pending`. The RTL is frozen at commit 07ab48a: from there on every RTL change names its reason (a report, a review finding or a failing test), and none has been needed.
 
 ## Targets and measured results
 
