@@ -56,14 +56,22 @@ ci: model-test function flow-ci prove-scan prove-scan-cases early
 # SIGN-OFF
 # The whole level from a clean checkout: the flow to a sealed and filled GDS, every check of the
 # sign-off command, then the project's own checks, then the drop ECO on the closed database and its
-# own sign-off, each run even when an earlier one fails.
+# own sign-off, each run even when an earlier one fails. The level's sign-off builds nothing, so it
+# runs beside the ECO; the own checks follow it, since the IR map reads its drop files. Only one
+# make runs at a time, so no two write the same stage stamp.
 OWN_CHECKS := scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
 
 signoff: $(FLOW_BUILD)/final.gds
+	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 4 --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	rm -f build/signoff/full.rc; \
+	( $(SIGNOFF) run $(CONFIG) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1; \
+	  echo $$? > build/signoff/full.rc ) & level=$$!; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	wait $$level; \
+	cat build/signoff/full.log; \
+	[ "$$(cat build/signoff/full.rc 2>/dev/null)" = 0 ] || { echo "level sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-map eco-cases eco-scan || status=1; \
 	exit $$status
 

@@ -411,8 +411,45 @@ dict for {key members} $free_groups {
 }
 puts "free registers: [dict size $free_groups] regions"
 
+# Loads over the kit's fanout limit of 8 are halved across their longer side until each part has at
+# most eight.
+set max_clock_fanout 8
+
+proc split_loads {loads} {
+  global max_clock_fanout
+  if {[llength $loads] <= $max_clock_fanout} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
+  set ordered {}
+  foreach iterm $loads {
+    lappend ordered [list {*}[pin_location $iterm] $iterm]
+  }
+  set ordered [lsort -integer -index $index $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  set parts {}
+  foreach range [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    set part {}
+    foreach entry $range {
+      lappend part [lindex $entry 2]
+    }
+    lappend parts {*}[split_loads $part]
+  }
+  return $parts
+}
+
 # Branches that start above the taps are early and get delay cells later, so where they would take
-# a node over the fanout limit they share one more buffer.
+# a node over the fanout limit they share one more buffer, or one buffer for each group of at most
+# eight: a single shared buffer drove nine branches on the level of 086f6cb (fanout check).
 foreach node $nodes {
   lassign $node level box net
   set loads [load_pins $net]
@@ -426,12 +463,18 @@ foreach node $nodes {
     }
   }
   set driver [[$net getFirstOutput] getInst]
-  set feed [tree_buffer [$driver getName]_branches $net {*}[pin_location [$driver findITerm X]]]
-  foreach iterm $branch_pins {
-    $iterm disconnect
-    $iterm connect $feed
+  set groups [split_loads $branch_pins]
+  set index 0
+  foreach group $groups {
+    set name [$driver getName]_branches[expr {$index > 0 ? "_$index" : ""}]
+    set feed [tree_buffer $name $net {*}[pin_location [$driver findITerm X]]]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr index
   }
-  puts "[$net getName]: [llength $branch_pins] branches moved behind a buffer"
+  puts "[$net getName]: [llength $branch_pins] branches moved behind [llength $groups] buffers"
 }
 detailed_placement
 
@@ -483,40 +526,8 @@ detailed_placement
 # its loads are halved across their longer side until each part has at most eight, and each part
 # gets a buffer at its centre. Buffers at every branch point instead added about 0.7 ns to every
 # region.
-set max_clock_fanout 8
 set split_buffers 0
 
-proc split_loads {loads} {
-  global max_clock_fanout
-  if {[llength $loads] <= $max_clock_fanout} {
-    return [list $loads]
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [pin_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 0 : 1}]
-  set ordered {}
-  foreach iterm $loads {
-    lappend ordered [list {*}[pin_location $iterm] $iterm]
-  }
-  set ordered [lsort -integer -index $index $ordered]
-  set half [expr {[llength $ordered] / 2}]
-  set parts {}
-  foreach range [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-    set part {}
-    foreach entry $range {
-      lappend part [lindex $entry 2]
-    }
-    lappend parts {*}[split_loads $part]
-  }
-  return $parts
-}
 
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {

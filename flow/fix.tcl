@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set_max_fanout 8 [current_design]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 report_worst_slack -max
