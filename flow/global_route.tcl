@@ -133,7 +133,14 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+# The incremental route of the repaired nets overflowed in a few cells once the clock tree's early
+# branches got a second buffer (GRT-0116, with 0 overflow on the full route before repair), so the
+# die is then routed globally once more from scratch, with the congestion iterations of the first
+# route. That route is the guide for detailed routing, and it must end without overflow.
+global_route -end_incremental -allow_congestion
+grt::set_allow_congestion 0
+grt::clear_route_guides
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
