@@ -51,7 +51,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: model-test function flow-ci prove-scan prove-scan-cases early
+ci: model-test function assertions assertions-case flow-ci prove-scan prove-scan-cases early
 
 # SIGN-OFF
 # The whole level from a clean checkout: the flow to a sealed and filled GDS, every check of the
@@ -59,13 +59,17 @@ ci: model-test function flow-ci prove-scan prove-scan-cases early
 # own sign-off, each run even when an earlier one fails. The level's sign-off builds nothing, so it
 # runs beside the ECO; the own checks follow it, since the IR map reads its drop files. Only one
 # make runs at a time, so no two write the same stage stamp.
-OWN_CHECKS := scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
+OWN_CHECKS := assertions assertions-case scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
+
+# RECORD=--record makes both sign-off runs write their figures to runs/signoff.csv, as a release
+# build does after a change that moves them; commit the file afterwards.
+RECORD ?=
 
 signoff: $(FLOW_BUILD)/final.gds
 	@mkdir -p build/signoff
 	status=0; \
 	rm -f build/signoff/full.rc; \
-	( $(SIGNOFF) run $(CONFIG) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1; \
+	( $(SIGNOFF) run $(CONFIG) -j 4 $(RECORD) --out build/signoff/full > build/signoff/full.log 2>&1; \
 	  echo $$? > build/signoff/full.rc ) & level=$$!; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	wait $$level; \

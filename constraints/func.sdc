@@ -87,6 +87,22 @@ set_false_path -hold -from $host_rx_fifo -to [get_clocks core_clk]
 set_max_delay 20.0 -ignore_clock_latency -from $host_tx_fifo -to [get_clocks host_clk]
 set_false_path -hold -from $host_tx_fifo -to [get_clocks host_clk]
 
+# REGISTER READ
+# The response word takes the register read data only in the packet engine's TX_DECODE state, and
+# in no other state do the command code or the payload reach the word's next value. TX_DECODE comes
+# one cycle after the CRC byte, so the code and payload that select the register have held for a
+# cycle before it: the assertion beside the payload decode in the packet engine checks that in every
+# bench run. Those paths get two core cycles for setup, and hold stays at the launch edge.
+set command_fields [get_cells {u_core.u_packet_engine.cmd_code* u_core.u_packet_engine.payload*}]
+set response_word {}
+foreach cell [get_cells u_core.u_packet_engine.word*] {
+  if {[string match {*.word\[*} [get_full_name $cell]]} {
+    lappend response_word $cell
+  }
+}
+set_multicycle_path 2 -setup -from $command_fields -to $response_word
+set_multicycle_path 1 -hold -from $command_fields -to $response_word
+
 # SCAN DATA
 # Every flop takes its scan input only while scan_en is high, which this mode holds low, but the
 # kit's scan flops check that input without a condition. The chains link flops of all three domains,

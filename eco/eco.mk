@@ -96,7 +96,7 @@ $(ECO_BUILD)/eco.gds: $(ECO_BUILD)/stamps/gds
 
 # SIGN-OFF
 eco-signoff: $(ECO_BUILD)/eco.gds
-	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_VARS) --out $(ECO_BUILD)/signoff
+	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_VARS) $(RECORD) --out $(ECO_BUILD)/signoff
 
 # MAPS AND FIGURES
 # Before and after on one colour scale, up to the worst drop of either.

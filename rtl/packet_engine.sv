@@ -287,6 +287,20 @@ module packet_engine
   assign reg_addr = (cmd_code == CMD_REG_READ) ? payload[16] : payload[12];
   assign reg_wdata = {payload[16], payload[15], payload[14], payload[13]};
 
+  // The command code and the payload reach the response word only through the register read in
+  // TX_DECODE, and TX_DECODE follows the CRC byte, so both hold for the cycle before it as well.
+  // The func constraints give those paths two core cycles on this property.
+  logic [8*PAYLOAD_BYTES-1:0] payload_bits;
+
+  always_comb begin
+    for (int i = 0; i < PAYLOAD_BYTES; i++) begin
+      payload_bits[8*i +: 8] = payload[i];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_state == TX_DECODE) |-> ($stable(cmd_code) && $stable(payload_bits)));
+
   // RESPONSE HEADER
   always_comb begin
     resp_code = cmd_code | RSP_FLAG;

@@ -5,7 +5,19 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 CHECKS_BUILD := build/checks
 BIST_VCD := $(CHECKS_BUILD)/bist/bist.vcd
 
-.PHONY: scan-shift bist-sim xprop sim-cases
+.PHONY: scan-shift bist-sim xprop sim-cases assertions assertions-case
+
+# RTL ASSERTIONS
+# Every bench run with Verilator's --assert, which the sign-off bench leaves off; the packet engine's
+# assertion is the proof behind the func mode's two-cycle register read. The bad input must fail it.
+assertions:
+	$(PYTHON) scripts/assertions.py --out $(CHECKS_BUILD)/assertions
+
+assertions-case:
+	@mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) scripts/assertions.py --out $(CHECKS_BUILD)/assertions_case --runs +test=packets \
+	  --patch tests/cases/decode_payload_shift.patch > $(CHECKS_BUILD)/assertions_case.log 2>&1
+	grep -q 'Assertion failed in .*u_packet_engine' $(CHECKS_BUILD)/assertions_case.log
 
 scan-shift: $(NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan_shift
