@@ -298,8 +298,9 @@ module packet_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (tx_state == TX_DECODE) |-> ($stable(cmd_code) && $stable(payload_bits)));
+  // Written as one boolean, which Icarus parses as well as Verilator and Yosys.
+  assert property (@(posedge clk)
+    !rst_n || tx_state != TX_DECODE || ($stable(cmd_code) && $stable(payload_bits)));
 
   // RESPONSE HEADER
   always_comb begin

@@ -44,7 +44,7 @@ sdc = ["constraints/shift.sdc"]
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["TopMetal2", 525.00, 350.50], ["TopMetal2", 1919.00, 350.50], ["TopMetal2", 2172.62, 1361.00], ["TopMetal2", 1322.00, 2170.76], ["TopMetal2", 1793.00, 2170.76], ["TopMetal2", 352.66, 811.00]]
+sources.VDD = [["TopMetal2", 525.00, 350.50], ["TopMetal2", 1919.00, 350.50], ["TopMetal2", 2172.62, 1361.00], ["TopMetal2", 1322.00, 2170.76], ["TopMetal2", 1793.00, 2170.76], ["TopMetal2", 358.14, 813.00]]
 sources.VSS = [["TopMetal2", 607.00, 320.00], ["TopMetal2", 2001.00, 320.00], ["TopMetal2", 2206.00, 1181.00], ["TopMetal2", 1440.00, 2206.00], ["TopMetal2", 1911.00, 2206.00], ["TopMetal2", 320.00, 980.00]]
 
 # MACROS
