@@ -136,5 +136,25 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,279 synthesized (2 bands)
      - 918,490
+   * - :doc:`13_release_build`
+     - 192c9e7 (clean checkout)
+     - GDS, sign-off and own checks
+     - -0.478 / -0.478
+     - +19.61
+     - +0.027
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 916,595
+   * - :doc:`13_release_build`
+     - 192c9e7 base, ECO at 71b161e (same clone)
+     - ECO database, sign-off and release bars
+     - -0.960 / -86.36
+     - met
+     - -0.0006 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 918,790
 
 The bench runs are recorded in :doc:`bench`.
