@@ -115,6 +115,24 @@ FIR line, window and accumulators (worst window)   57.2 mW     1.93 mV    3.16 m
 history                                            50.0 mW     1.72 mV    2.65 mV
 =================================================  ==========  =========  =========
 
+Drop by level and at the hot spots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-levels`` (``eco/ir_levels.tcl``, the project's own solver on the sign-off command's instance power) splits the worst drop by level of the grid. It reads about 0.35 mV more than the sign-off command on each database, so its shares are the figures to compare with the plan, and the sign-off command's figures are the ones judged.
+
+==========  ==================  ===========  ===========  ====================
+Rail        Worst, own solver   Pads, ring   TopMetal     Metal5, via stacks
+                                                          and rails
+==========  ==================  ===========  ===========  ====================
+VSS before  5.67 mV             3.98 mV      0.98 mV      0.71 mV
+VSS after   5.22 mV             3.55 mV      1.13 mV      0.54 mV
+VDD before  4.44 mV             2.49 mV      1.28 mV      0.67 mV
+VDD after   3.94 mV             2.38 mV      1.03 mV      0.53 mV
+plan        19 mV               5 mV         6 mV         8 mV
+==========  ==================  ===========  ===========  ====================
+
+``make eco-targets`` compares the drop after the ECO at each hot spot with the drop before less half of that rail's share in Metal5, the via stacks and the rails on this database (0.36 mV on VSS, 0.34 mV on VDD). The worst points of both rails and spots VSS-1, VDD-1 and VDD-2 meet that target; VDD-3 (3.561 against 3.547 mV) and VDD-4 (3.442 against 3.424 mV) miss it by under 0.02 mV, and the make target fails on them. The goal of ``signoff/kenema_eco.toml`` uses the first routed database's 0.87 mV instead, which asks for 0.44 mV on VSS, and that is the goal that sign-off found missed by 0.018 mV.
+
 ECO sign-off
 ------------
 

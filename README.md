@@ -46,7 +46,7 @@ Closed since the last level: the clock fanout, the register read misses (26 endp
 - Func setup misses by 0.478 ns on one endpoint of the level, `pass_onehot[1]` to `fit_req[1]` in the power accumulator (`runs/worst_paths.txt`). On the ECO database func setup misses by 0.960 ns on 138 endpoints: the ECO repairs hold but not setup, and its whole-die route under the new straps lengthened a tree of single-strength buffers from the host receive FIFO into the packet engine's payload register. The next ECO needs a setup repair on its global route. Five attempts are on record (run record "Release build from a clean checkout"); the last, a trial that was not committed, reached -0.368 ns at the same endpoint in the fix stage's repair.
 - Slew on 19 pins at the slow corner (bit 7 of accumulator 0's BIST address against the macro pin's 0.595 ns, and the fitter's trim register nets) and capacitance on two trim nets.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- The drop ECO misses its goal by 0.018 mV (4.878 mV against 4.86 mV) and shift hold by 0.0006 ns on one scan input. Both are on the pending list, written after the run.
+- The drop ECO misses its goal by 0.018 mV (4.878 mV against 4.86 mV) and shift hold by 0.0006 ns on one scan input. Both are on the pending list, written after the run. The own hot-spot check `make eco-targets` fails at two VDD spots by under 0.02 mV (run record, "Drop by level and at the hot spots").
 - The hand-off views were built by `make handoff` in the release clone from the ECO database, with its misses above.
 
 ## Building and testing
