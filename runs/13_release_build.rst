@@ -1,7 +1,7 @@
 Release build from a clean checkout
 ===================================
 
-``make signoff RECORD=--record`` ran in a clean clone of commit 192c9e7 with an empty build folder, from synthesis to the sealed and filled GDS of the level ``kenema``, its sign-off, the own checks and the drop ECO. The clone started at 09:11 UTC and the level's sign-off, the own checks and the ECO's start ended at 11:34 UTC. Three things in the repository were wrong, and the run showed each (below): a supply point off its wire, an assertion that Icarus could not parse, and a stale pending row. They were fixed in commit 47870e3, and commits c4a0097 and 71b161e wrote the ECO's goal from the level's before map. None of them changes an input of the level's build: the synthesized netlist of 47870e3 is byte-identical to that of 192c9e7, and make rebuilt nothing of the level after the clone was fast-forwarded to them. The ECO and its sign-off then ran in the same clone at 71b161e through ``make eco-signoff RECORD=--record``, and ``signoff run signoff/kenema_eco.toml --release`` after it.
+``make signoff RECORD=--record`` ran in a clean clone of commit 192c9e7 with an empty build folder, from synthesis to the sealed and filled GDS of the level ``kenema``, its sign-off, the own checks and the drop ECO. The clone started at 09:11 UTC and the level's sign-off, the own checks and the ECO's start ended at 11:34 UTC. Three things in the repository were wrong, and the run showed each (below): a supply point off its wire, an assertion that Icarus could not parse, and a stale pending row. They were fixed in commit 47870e3, and commits c4a0097 and 71b161e wrote the ECO's goal from the level's before map. None of them changes an input of the level's build: the synthesized netlist of 47870e3 is byte-identical to that of 192c9e7, and make rebuilt nothing of the level after the clone was fast-forwarded to them. The ECO and its sign-off then ran in the same clone at 71b161e through ``make eco-signoff RECORD=--record``, and ``signoff run signoff/kenema_eco.toml --release`` beside its sign-off, once the ECO's GDS existed.
 
 What changed since the last level run
 -------------------------------------
@@ -34,7 +34,7 @@ cell area                                  901,973 um2 (sign-off's figure)      
 synthesized cells                          55,279                               55,325
 wire length                                3,605,230 um                         3,563,930 um
 power over the virus window, typical       96.5 mW                              96.9 mW
-timing exceptions                          20                                   22 (3 multicycle statements)
+timing exceptions                          20                                   22 (sign-off's multicycles figure: 3)
 =========================================  ===================================  ====================================
 
 The verdict was ``SIGNOFF FAIL``: 27 checks passed, slack was open on the pending list, and electrical and ir failed. Electrical failed on the stale pending row for the fanout (nothing fails under it now), and on slew and capacitance that the pending rows did cover. ir failed because the west VDD supply point of ``[power]`` lay 0.48 um west of the TopMetal2 stripe that it was meant to sit on (``power.sources: ['TopMetal2', 352.66, 811.0] lies on no wire of VDD``). The point now lies at (358.14, 813.00), on that stripe where it crosses the TopMetal1 ring. ``signoff run signoff/kenema.toml --only power,ir -j 4 --record`` then passed both (``build/signoff/full_ir``): 96.9 mW, VSS drop 5.30 mV (0.442%) at a clock buffer of region 0_3_1, VDD 4.11 mV (0.343%).
