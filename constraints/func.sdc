@@ -103,6 +103,20 @@ foreach cell [get_cells u_core.u_packet_engine.word*] {
 set_multicycle_path 2 -setup -from $command_fields -to $response_word
 set_multicycle_path 1 -hold -from $command_fields -to $response_word
 
+# PASS END
+# At a pass end the power accumulator takes its band's next frame counts and fit request from the
+# pass select, the first-frame and frozen flags and the counters themselves. These change only at a
+# pass start or a pass end, over 500 cycles apart, so whenever pass_done is high they have held for a
+# cycle: the assertion beside the pass end in the power accumulator checks that in every bench run.
+# Those paths get two core cycles for setup, and hold stays at the launch edge.
+set pass_fields [get_cells {u_core.u_power_accumulator.pass_onehot* u_core.u_power_accumulator.first_frame*
+  u_core.u_power_accumulator.frozen_pass* u_core.u_power_accumulator.frames_integrated*
+  u_core.u_power_accumulator.frozen_frames*}]
+set pass_counts [get_cells {u_core.u_power_accumulator.fit_req* u_core.u_power_accumulator.first_pending*
+  u_core.u_power_accumulator.frames_integrated* u_core.u_power_accumulator.frozen_frames*}]
+set_multicycle_path 2 -setup -from $pass_fields -to $pass_counts
+set_multicycle_path 1 -hold -from $pass_fields -to $pass_counts
+
 # SCAN DATA
 # Every flop takes its scan input only while scan_en is high, which this mode holds low, but the
 # kit's scan flops check that input without a condition. The chains link flops of all three domains,

@@ -23,11 +23,23 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# ELECTRICAL
+# The fix stage repaired slew and capacitance on the first route's wires, and the die is routed again
+# from scratch since: in the release build of commit 192c9e7 that route lengthened the BIST address
+# to two accumulators and the tune fitter's trim registers to the register file's read mux beyond
+# the macro pins' and the flops' limits (19 slew and 2 capacitance misses at sign-off). Slew,
+# capacitance and fanout are repaired again here, on the global route that the detailed route
+# follows, with the fix stage's margins.
+global_route -start_incremental
+set_max_fanout 8 [current_design]
+report_check_types -max_slew -max_capacitance -max_fanout
+repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -max_fanout
+
 # SHIFT HOLD
 # Hold in shift mode is repaired here, on the global route, because a session times one mode. The
 # host receive FIFO's synchronizers missed by 0.39 ns after routing when only the placement
 # estimate had been repaired.
-global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 
 # repair_timing leaves a few scan data inputs between distant branches of the tree (RSZ-0064). Each

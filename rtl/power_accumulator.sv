@@ -404,6 +404,16 @@ module power_accumulator
     end
   end
 
+  // TWO-CYCLE PASS END
+  // The pass select, the first-frame and frozen flags and the band counters change only at a pass
+  // start or at a pass end, and a pass end comes over 500 cycles after its start. So whenever
+  // pass_done is high, none of them has changed at the edge before, and the counters' next values
+  // and the fit request may take two cycles (the func mode's exception beside the register read).
+  // Written as one boolean, which Icarus parses as well as Verilator and Yosys.
+  assert property (@(posedge clk)
+    !rst_n || !pass_done || ($stable(pass_onehot) && $stable(first_frame) && $stable(frozen_pass) &&
+                             $stable(frames_integrated) && $stable(frozen_frames)));
+
   // FREEZE FOR HOST READS
   // A band freezes only between its passes, and a pass that starts frozen writes nothing.
   // Clear does not reset the freeze, so that the host can read the spectra after the run stops.

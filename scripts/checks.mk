@@ -9,7 +9,8 @@ BIST_VCD := $(CHECKS_BUILD)/bist/bist.vcd
 
 # RTL ASSERTIONS
 # Every bench run with Verilator's --assert, which the sign-off bench leaves off; the packet engine's
-# assertion is the proof behind the func mode's two-cycle register read. The bad input must fail it.
+# and the power accumulator's assertions are the proofs behind the func mode's two-cycle register
+# read and pass end. Each bad input must fail its assertion.
 assertions:
 	$(PYTHON) scripts/assertions.py --out $(CHECKS_BUILD)/assertions
 
@@ -18,6 +19,9 @@ assertions-case:
 	! $(PYTHON) scripts/assertions.py --out $(CHECKS_BUILD)/assertions_case --runs +test=packets \
 	  --patch tests/cases/decode_payload_shift.patch > $(CHECKS_BUILD)/assertions_case.log 2>&1
 	grep -q 'Assertion failed in .*u_packet_engine' $(CHECKS_BUILD)/assertions_case.log
+	! $(PYTHON) scripts/assertions.py --out $(CHECKS_BUILD)/assertions_case_pass --runs +test=workload \
+	  --patch tests/cases/pass_end_first_frame.patch > $(CHECKS_BUILD)/assertions_case_pass.log 2>&1
+	grep -q 'Assertion failed in .*u_power_accumulator' $(CHECKS_BUILD)/assertions_case_pass.log
 
 scan-shift: $(NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan_shift
