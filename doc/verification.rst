@@ -287,9 +287,12 @@ IR map            ``scripts/ir_map.py``        Draws the sign-off command's stat
                                                the worst points named                                                empty column
 GDS stream        ``flow/gds.py``              Every master of the DEF has a layout                                  ``gds_unknown_master``
 RTL assertions    ``scripts/assertions.py``    Every bench run of ``design.json`` ends in BENCH PASS when built      ``decode_payload_shift.patch``: the payload
-                                               with Verilator's ``--assert``, with no failed assertion               shifts once more on the CRC byte
+                                               with Verilator's ``--assert``, with no failed assertion               shifts once more on the CRC byte;
+                                                                                                                     ``pass_end_first_frame.patch``: the
+                                                                                                                     first-frame flag clears as the pass
+                                                                                                                     pipeline empties
 ================  ===========================  ====================================================================  ==========================================
 
-The sign-off bench builds without ``--assert``, so the RTL's concurrent assertions (the FFT bank's single requester and the packet engine's register read) are evaluated only by ``make assertions``. The packet engine's assertion is the proof behind the one multicycle path of the func constraints: the response word takes the register read data only in TX_DECODE, and the command code and the payload must hold for the cycle before it, so that path has two core cycles for setup. With the patch the assertion failed at 567 ns in both the ``packets`` and the ``workload`` run when tried by hand, and ``make assertions-case`` requires it to fail in the ``packets`` run. Both run in ``make ci`` and in the own checks of ``make signoff``.
+The sign-off bench builds without ``--assert``, so the RTL's concurrent assertions (the FFT bank's single requester, the packet engine's register read and the power accumulator's pass end) are evaluated only by ``make assertions``. The last two are the proofs behind the two multicycle paths of the func constraints. The response word takes the register read data only in TX_DECODE, and the command code and the payload must hold for the cycle before it. At a pass end the accumulator's next frame counts and fit request come from the pass select, the first-frame and frozen flags and the band counters, which must hold for the cycle before pass_done. Each of those paths has two core cycles for setup. With the first patch the packet engine's assertion failed at 567 ns in both the ``packets`` and the ``workload`` run when tried by hand; with the second the accumulator's failed at 715,169 ns in the ``workload`` run. ``make assertions-case`` requires the first to fail in the ``packets`` run and the second in the ``workload`` run. Both run in ``make ci`` and in the own checks of ``make signoff``.
 
 The gate-level simulations run in Icarus on the kit's cell models, with 10 ps of clock-to-output added to every flop in a run-time copy, because the kit's flops switch with no delay and a flop behind a clock tree would otherwise take its neighbour's new value. The scan test cannot see two flops swapped within one chain, since the chain is still a shift register of the same length. The BIST script uses a short bench of its own rather than the BIST run of ``kenema_tb``, which runs a workload first. The planted fault of the sign-off configuration (a stuck BIST write bit in the window table) shows that the bench's BIST run catches a failing memory.

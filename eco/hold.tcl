@@ -12,7 +12,8 @@ if {[info exists clock_max_routing_layer]} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$clock_top
 
-set hold_margin [dict get {func 0.08 shift 0.1} $mode]   ;# ns, at the slow and the fast corner
+set hold_margin [dict get {func 0.08 shift 0.15} $mode]  ;# ns, at the slow and the fast corner
+set setup_margin 0.3                                      ;# ns, at the slow corner, func mode
 set last_mode shift                    ;# the mode whose session routes the new cells of both
 
 proc stop {message} {
@@ -50,8 +51,37 @@ puts "eco $mode before hold repair:"
 report_worst_slack -max
 report_worst_slack -min
 
+# ELECTRICAL AND SETUP REPAIR
+# The ECO routes the whole die again under the new straps, and that route is not the start
+# database's: in the release build of commit 71b161e it lengthened the host receive FIFO's buffer
+# tree into the packet engine's payload (setup -0.96 ns on 138 endpoints at sign-off, where this
+# session's global route read -0.81 ns) and left the start database's slew misses. So the func
+# session repairs slew, capacitance and fanout, and then setup, on the global route, before hold. The
+# setup margin covers the 0.15 ns by which the sign-off read that route's setup worse than this
+# session's global route did. Shift mode has over 18 ns of setup slack and is not repaired for it.
+if {$mode eq "func"} {
+  set_max_fanout 8 [current_design]
+  repair_design -slew_margin 20 -cap_margin 20
+  # A second round starts from the first one's sizes and buffers, and takes what the first left.
+  foreach round {1 2} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  }
+  report_checks -path_delay max -group_path_count 5 -format end
+  set setup_cells 0
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+      $inst rename eco_setup_$setup_cells
+      incr setup_cells
+    }
+  }
+  puts "eco: $setup_cells cells added by the electrical and setup repair"
+  puts "eco $mode after setup repair:"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+
 # HOLD REPAIR
-# Setup slack is left as the start database has it, so no cell goes on a path that would then miss setup.
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
 # repair_timing leaves a few scan data inputs between distant branches of the tree (RSZ-0064). Each
@@ -73,17 +103,26 @@ if {$mode eq "shift"} {
 
 set added {}
 foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])]} {
+  if {![info exists before([$inst getName])] && ![string match eco_setup_* [$inst getName]]} {
     set name eco_hold_${mode}_[llength $added]
     $inst rename $name
     lappend added $name
   }
 }
+# Only new and resized cells may move in legalization; every other placed cell is locked meanwhile.
+set resized {}
 foreach inst [$block getInsts] {
-  if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 2] ne "PLACED"} {
+  set name [$inst getName]
+  if {[info exists before($name)] && [[$inst getMaster] getName] ne [lindex $before($name) 0]} {
+    lappend resized $name
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 2] ne "PLACED"} {
     continue
   }
-  $inst setPlacementStatus [expr {[info exists before([$inst getName])] ? "LOCKED" : "PLACED"}]
+  $inst setPlacementStatus [expr {[info exists before($name)] && $name ni $resized ? "LOCKED" : "PLACED"}]
 }
 detailed_placement
 foreach name [array names before] {
@@ -92,10 +131,11 @@ foreach name [array names before] {
   }
 }
 foreach name [array names before] {
-  if {[[$block findInst $name] getLocation] ne [lindex $before($name) 1]} {
+  if {$name ni $resized && [[$block findInst $name] getLocation] ne [lindex $before($name) 1]} {
     stop "cell $name moved in legalization"
   }
 }
+puts [format "eco: %d cells resized in %s mode" [llength $resized] $mode]
 
 puts "eco $mode after hold repair:"
 report_worst_slack -max
@@ -153,7 +193,8 @@ while {[check_antennas -report_file $eco/reports/hold_antenna.rpt] > 0 && $anten
 }
 set diodes 0
 foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])] && ![string match eco_hold_* [$inst getName]]} {
+  if {![info exists before([$inst getName])] && ![string match eco_hold_* [$inst getName]]
+      && ![string match eco_setup_* [$inst getName]]} {
     $inst rename eco_antenna_hold_$diodes
     incr diodes
   }

@@ -10,7 +10,12 @@ import odb
 RAILS = ("VDD", "VSS")
 SUPPLY = 1.2                           # V, typical corner of the power run
 BIN_UM = 50.0                          # one TopMetal1 stripe pitch
-HOT_SHARE = 0.9                        # of the rail's worst drop
+# A spot takes every bin within 85% of the rail's worst drop. At 90% the VSS spot of the release
+# build's level was 800 by 250 um, its straps took 0.43 mV off the worst drop, and the worst point
+# after the ECO lay inside that box at its edge, in a band of nearly equal drop. At 85% the same
+# level's spots, strapped and solved by the sign-off command before detailed routing, dropped
+# 4.69 mV on VSS, against 4.87 mV at 90%.
+HOT_SHARE = 0.85                       # of the rail's worst drop
 NEIGHBOUR_UM = 60.0                    # macros this close to a spot border it
 CLASSES = ("clock tree buffers", "clock gates", "hold and delay cells", "registers", "other logic")
 
