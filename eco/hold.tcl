@@ -13,7 +13,7 @@ if {[info exists clock_max_routing_layer]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$clock_top
 
 set hold_margin [dict get {func 0.08 shift 0.15} $mode]  ;# ns, at the slow and the fast corner
-set setup_margin 0.3                                      ;# ns, at the slow corner, func mode
+set setup_margin 0.5                                      ;# ns, at the slow corner, func mode
 set last_mode shift                    ;# the mode whose session routes the new cells of both
 
 proc stop {message} {
@@ -45,43 +45,99 @@ remove_fillers
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-global_route -start_incremental
 
-puts "eco $mode before hold repair:"
+puts "eco $mode on the session's first global route:"
 report_worst_slack -max
 report_worst_slack -min
+
+# Only new and resized cells may move in legalization; every other placed cell is locked meanwhile.
+proc legalize {} {
+  global block before mode
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [[$inst getMaster] getName] ne [lindex $before($name) 0]} {
+      lappend resized $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 2] ne "PLACED"} {
+      continue
+    }
+    $inst setPlacementStatus [expr {[info exists before($name)] && $name ni $resized ? "LOCKED" : "PLACED"}]
+  }
+  detailed_placement
+  foreach name [array names before] {
+    if {[lindex $before($name) 2] eq "PLACED"} {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+  }
+  foreach name [array names before] {
+    if {$name ni $resized && [[$block findInst $name] getLocation] ne [lindex $before($name) 1]} {
+      stop "cell $name moved in legalization"
+    }
+  }
+  puts [format "eco: %d cells resized in %s mode so far" [llength $resized] $mode]
+}
+
+# An incremental route of the changed nets ended with overflow (GRT-0116) on a trial of the release
+# build's level with the straps of 85% spots, where the full route at the start of the session had
+# none. So after each change the die is routed globally once more from scratch, as in the flow's
+# global route stage, and that route must end without overflow.
+proc route_again {report} {
+  global_route -end_incremental -allow_congestion
+  grt::set_allow_congestion 0
+  grt::clear_route_guides
+  global_route -congestion_iterations 50 -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
 
 # ELECTRICAL AND SETUP REPAIR
 # The ECO routes the whole die again under the new straps, and that route is not the start
 # database's: in the release build of commit 71b161e it lengthened the host receive FIFO's buffer
 # tree into the packet engine's payload (setup -0.96 ns on 138 endpoints at sign-off, where this
 # session's global route read -0.81 ns) and left the start database's slew misses. So the func
-# session repairs slew, capacitance and fanout, and then setup, on the global route, before hold. The
-# setup margin covers the 0.15 ns by which the sign-off read that route's setup worse than this
-# session's global route did. Shift mode has over 18 ns of setup slack and is not repaired for it.
+# session repairs slew, capacitance and fanout, and then setup, before hold. On a trial of the
+# release build's level, a repair to a 0.3 ns margin read +0.29 ns on its incremental route and
+# -0.09 ns on a fresh route of the same placement, and three rounds read -0.20, +0.06 and -0.03 ns on
+# their fresh routes: the worst paths (the tune fitter's trim registers, the host receive FIFO into
+# the payload) cross congested channels, where each new route detours differently. So the repair
+# aims at a 0.5 ns margin, each round is judged on a fresh route, and rounds go on until that reads
+# at least 0.2 ns, a little over the 0.15 ns by which the sign-off read the old route worse than its
+# global route. Shift mode has over 18 ns of setup slack and is not repaired for it.
+set setup_target 0.2                   ;# ns, on a fresh global route
+set setup_cells 0
 if {$mode eq "func"} {
   set_max_fanout 8 [current_design]
-  repair_design -slew_margin 20 -cap_margin 20
-  # A second round starts from the first one's sizes and buffers, and takes what the first left.
-  foreach round {1 2} {
+  foreach round {1 2 3 4} {
+    global_route -start_incremental
+    if {$round == 1} {
+      repair_design -slew_margin 20 -cap_margin 20
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-  }
-  report_checks -path_delay max -group_path_count 5 -format end
-  set setup_cells 0
-  foreach inst [$block getInsts] {
-    if {![info exists before([$inst getName])]} {
-      $inst rename eco_setup_$setup_cells
-      incr setup_cells
+    foreach inst [$block getInsts] {
+      if {![info exists before([$inst getName])] && ![string match eco_setup_* [$inst getName]]} {
+        $inst rename eco_setup_$setup_cells
+        incr setup_cells
+      }
+    }
+    legalize
+    route_again $eco/reports/congestion_setup_$round.rpt
+    set wns [worst_slack -max]
+    puts [format "eco: setup round %d, %d cells added so far, WNS %.3f ns on a fresh global route" \
+      $round $setup_cells $wns]
+    report_tns
+    if {$wns >= $setup_target} {
+      break
     }
   }
+  report_checks -path_delay max -group_path_count 5 -format end
   puts "eco: $setup_cells cells added by the electrical and setup repair"
-  puts "eco $mode after setup repair:"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
 }
 
 # HOLD REPAIR
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
 # repair_timing leaves a few scan data inputs between distant branches of the tree (RSZ-0064). Each
@@ -109,33 +165,7 @@ foreach inst [$block getInsts] {
     lappend added $name
   }
 }
-# Only new and resized cells may move in legalization; every other placed cell is locked meanwhile.
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [[$inst getMaster] getName] ne [lindex $before($name) 0]} {
-    lappend resized $name
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 2] ne "PLACED"} {
-    continue
-  }
-  $inst setPlacementStatus [expr {[info exists before($name)] && $name ni $resized ? "LOCKED" : "PLACED"}]
-}
-detailed_placement
-foreach name [array names before] {
-  if {[lindex $before($name) 2] eq "PLACED"} {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-}
-foreach name [array names before] {
-  if {$name ni $resized && [[$block findInst $name] getLocation] ne [lindex $before($name) 1]} {
-    stop "cell $name moved in legalization"
-  }
-}
-puts [format "eco: %d cells resized in %s mode" [llength $resized] $mode]
+legalize
 
 puts "eco $mode after hold repair:"
 report_worst_slack -max
@@ -158,8 +188,12 @@ foreach name $added {
 }
 close $report
 
-# The new nets take their guides in the session that made them.
-global_route -end_incremental -congestion_report_file $eco/reports/congestion_hold_$mode.rpt
+# The new nets take their guides in the session that made them, from a fresh route of the die.
+route_again $eco/reports/congestion_hold_$mode.rpt
+puts "eco $mode on the final global route:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 if {$mode ne $last_mode} {
   global_connect
   write_db $eco/3_$mode.odb
