@@ -62,11 +62,12 @@ sources.VSS = [["TopMetal2", 607.00, 320.00], ["TopMetal2", 2001.00, 320.00], ["
 # that off the worst drop: 5.39 - 0.44 = 4.95 mV. The power bound holds the window to the virus: the
 # whole workload run averages about 74 mW.
 [[goal]]
-# The figures above are those of the level of commit 086f6cb. The level of commit 192c9e7, built in
-# the release run, drops 5.30 mV on VSS (4.11 mV on VDD) at 96.9 mW, so the same rule gives
-# 5.30 - 0.44 = 4.86 mV. The comment above stays as it was, since the ECO's stamp reads that table.
+# The figures above are those of the level of commit 086f6cb. The level of commit 7e14d1d, built
+# from a clean checkout, drops 5.286 mV on VSS (4.15 mV on VDD) at 97.4 mW in the ECO's before run,
+# so the same rule gives 5.286 - 0.44 = 4.85 mV. The comment above stays as it was, since the ECO's
+# stamp reads that table.
 figure = "ir_drop_mv"
-max = 4.86
+max = 4.85
 
 [[goal]]
 figure = "power_mw"
