@@ -64,23 +64,24 @@ $(ECO_BUILD)/2_placed.odb: $(ECO_BUILD)/stamps/route
 	grep -E '^eco:|antenna nets' $(ECO_BUILD)/eco.log
 
 # HOLD AND ROUTE
-# Hold is repaired in each mode in a session of its own, func first, on a global route. The shift
-# session then routes the whole die, on eight threads.
-$(ECO_BUILD)/stamps/func: $(ECO_BUILD)/2_placed.odb eco/hold.tcl constraints/func.sdc $(FLOW_DIR)/corners.tcl $(FLOW_TCL) FORCE
+# Each mode has a session of its own, on a global route: shift mode first, which repairs hold, then
+# func mode, which repairs setup and hold and routes the whole die on eight threads, so that the
+# route that func setup is judged on is the one that detailed routing follows.
+$(ECO_BUILD)/stamps/shift: $(ECO_BUILD)/2_placed.odb eco/hold.tcl constraints/shift.sdc $(FLOW_DIR)/corners.tcl $(FLOW_TCL) FORCE
 	$(eco_stamp)
 
-$(ECO_BUILD)/3_func.odb: $(ECO_BUILD)/stamps/func
-	ECO_DIR=$(ECO_BUILD) ECO_MODE=func ECO_INPUT=$(ECO_BUILD)/2_placed.odb BUILD_DIR=$(ECO_BUILD) \
-	  $(ECO_OPENROAD) -log $(ECO_BUILD)/hold_func.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_func.log; false)
-	grep -E '^eco:' $(ECO_BUILD)/hold_func.log
+$(ECO_BUILD)/3_shift.odb: $(ECO_BUILD)/stamps/shift
+	ECO_DIR=$(ECO_BUILD) ECO_MODE=shift ECO_INPUT=$(ECO_BUILD)/2_placed.odb BUILD_DIR=$(ECO_BUILD) \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/hold_shift.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_shift.log; false)
+	grep -E '^eco:' $(ECO_BUILD)/hold_shift.log
 
-$(ECO_BUILD)/stamps/shift: $(ECO_BUILD)/3_func.odb eco/hold.tcl constraints/shift.sdc FORCE
+$(ECO_BUILD)/stamps/func: $(ECO_BUILD)/3_shift.odb eco/hold.tcl constraints/func.sdc FORCE
 	$(eco_stamp)
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/shift
-	ECO_DIR=$(ECO_BUILD) ECO_MODE=shift ECO_INPUT=$(ECO_BUILD)/3_func.odb BUILD_DIR=$(ECO_BUILD) \
-	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/hold_shift.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_shift.log; false)
-	grep -E '^eco:|antenna nets' $(ECO_BUILD)/hold_shift.log
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/func
+	ECO_DIR=$(ECO_BUILD) ECO_MODE=func ECO_INPUT=$(ECO_BUILD)/3_shift.odb BUILD_DIR=$(ECO_BUILD) \
+	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/hold_func.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_func.log; false)
+	grep -E '^eco:|antenna nets' $(ECO_BUILD)/hold_func.log
 
 $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.spef: $(ECO_BUILD)/eco.odb
 	test -s $@

@@ -14,7 +14,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 set hold_margin [dict get {func 0.08 shift 0.15} $mode]  ;# ns, at the slow and the fast corner
 set setup_margin 0.5                                      ;# ns, at the slow corner, func mode
-set last_mode shift                    ;# the mode whose session routes the new cells of both
+set last_mode func                     ;# the mode whose session routes the new cells of both
 
 proc stop {message} {
   puts "FAIL $message"
@@ -93,84 +93,83 @@ proc route_again {report} {
   estimate_parasitics -global_routing
 }
 
-# ELECTRICAL AND SETUP REPAIR
+# REPAIR
 # The ECO routes the whole die again under the new straps, and that route is not the start
 # database's: in the release build of commit 71b161e it lengthened the host receive FIFO's buffer
 # tree into the packet engine's payload (setup -0.96 ns on 138 endpoints at sign-off, where this
 # session's global route read -0.81 ns) and left the start database's slew misses. So the func
-# session repairs slew, capacitance and fanout, and then setup, before hold. On a trial of the
-# release build's level, a repair to a 0.3 ns margin read +0.29 ns on its incremental route and
-# -0.09 ns on a fresh route of the same placement, and three rounds read -0.20, +0.06 and -0.03 ns on
-# their fresh routes: the worst paths (the tune fitter's trim registers, the host receive FIFO into
-# the payload) cross congested channels, where each new route detours differently. So the repair
-# aims at a 0.5 ns margin, each round is judged on a fresh route, and rounds go on until that reads
-# at least 0.2 ns, a little over the 0.15 ns by which the sign-off read the old route worse than its
-# global route. Shift mode has over 18 ns of setup slack and is not repaired for it.
+# session repairs slew, capacitance and fanout, then setup and hold. On a trial of the release
+# build's level, a repair to a 0.3 ns margin read +0.29 ns on its incremental route and -0.09 ns on a
+# fresh route of the same placement, and three rounds read -0.20, +0.06 and -0.03 ns on their fresh
+# routes: the worst paths (the tune fitter's trim registers, the host receive FIFO into the payload)
+# cross congested channels, where each new route detours differently. On the next level, a fresh
+# route after the hold cells took a round's +0.24 ns to -0.14 ns. So the repair aims at a 0.5 ns
+# margin, each round repairs setup and then hold and is judged on a fresh route, and rounds go on
+# until that reads at least 0.2 ns of setup slack (a little over the 0.15 ns by which the sign-off
+# read the old route worse than its global route) and no hold miss. Func mode is the last session,
+# so its last fresh route is the guide for detailed routing. Shift mode has over 18 ns of setup slack
+# and is repaired for hold alone, in one round.
 set setup_target 0.2                   ;# ns, on a fresh global route
 set setup_cells 0
-if {$mode eq "func"} {
-  set_max_fanout 8 [current_design]
-  foreach round {1 2 3 4} {
-    global_route -start_incremental
+set added {}
+set rounds [expr {$mode eq "func" ? {1 2 3 4} : {1}}]
+foreach round $rounds {
+  global_route -start_incremental
+  if {$mode eq "func"} {
     if {$round == 1} {
+      set_max_fanout 8 [current_design]
       repair_design -slew_margin 20 -cap_margin 20
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     foreach inst [$block getInsts] {
-      if {![info exists before([$inst getName])] && ![string match eco_setup_* [$inst getName]]} {
+      set name [$inst getName]
+      if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]} {
         $inst rename eco_setup_$setup_cells
         incr setup_cells
       }
     }
-    legalize
-    route_again $eco/reports/congestion_setup_$round.rpt
-    set wns [worst_slack -max]
-    puts [format "eco: setup round %d, %d cells added so far, WNS %.3f ns on a fresh global route" \
-      $round $setup_cells $wns]
-    report_tns
-    if {$wns >= $setup_target} {
-      break
+  }
+
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
+  # repair_timing leaves a few scan data inputs between distant branches of the tree (RSZ-0064).
+  # Each gets delay cells at its own pin, one for every 0.15 ns that it misses the margin by. Scan
+  # data inputs are only timed in shift mode, where setup has over 18 ns of slack.
+  if {$mode eq "shift"} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] ne "SCD"} {
+        continue
+      }
+      set count [expr {int(ceil(($hold_margin - [get_property $path slack]) / 0.15))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name scan_hold -net_name scan_hold_net
+      }
     }
   }
-  report_checks -path_delay max -group_path_count 5 -format end
-  puts "eco: $setup_cells cells added by the electrical and setup repair"
-}
-
-# HOLD REPAIR
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-
-# repair_timing leaves a few scan data inputs between distant branches of the tree (RSZ-0064). Each
-# gets delay cells at its own pin, one for every 0.15 ns that it misses the margin by. Scan data
-# inputs are only timed in shift mode, where setup has over 18 ns of slack.
-if {$mode eq "shift"} {
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] ne "SCD"} {
-      continue
-    }
-    set count [expr {int(ceil(($hold_margin - [get_property $path slack]) / 0.15))}]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name scan_hold -net_name scan_hold_net
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]} {
+      set name eco_hold_${mode}_[llength $added]
+      $inst rename $name
+      lappend added $name
     }
   }
-}
 
-set added {}
-foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])] && ![string match eco_setup_* [$inst getName]]} {
-    set name eco_hold_${mode}_[llength $added]
-    $inst rename $name
-    lappend added $name
+  legalize
+  route_again $eco/reports/congestion_${mode}_$round.rpt
+  set wns [worst_slack -max]
+  set whs [worst_slack -min]
+  puts [format "eco: %s round %d, %d setup and %d hold cells so far, WNS %.3f ns, hold WNS %.3f ns on a fresh global route" \
+    $mode $round $setup_cells [llength $added] $wns $whs]
+  report_tns
+  if {$mode ne "func" || ($wns >= $setup_target && $whs >= 0)} {
+    break
   }
 }
-legalize
-
-puts "eco $mode after hold repair:"
-report_worst_slack -max
-report_worst_slack -min
-
+report_checks -path_delay max -group_path_count 5 -format end
+puts "eco: $setup_cells cells added by the electrical and setup repair"
 puts [format "eco: %d hold cells in %s mode" [llength $added] $mode]
 
 set report [open $eco/reports/hold_cells_$mode.txt w]
@@ -188,8 +187,6 @@ foreach name $added {
 }
 close $report
 
-# The new nets take their guides in the session that made them, from a fresh route of the die.
-route_again $eco/reports/congestion_hold_$mode.rpt
 puts "eco $mode on the final global route:"
 report_worst_slack -max
 report_tns
