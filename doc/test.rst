@@ -12,18 +12,18 @@ The flow stitches the chains after global placement, by location, so each chain 
 
     openroad -python -no_splash -exit scripts/scan_description.py build/eco/eco.odb --out build/eco/scan_description.txt
 
-On the release build's ECO database (commit 71b161e on the level of commit 192c9e7) it found 5,446 flops:
+On the second release build's ECO database (commit 01eed0b on the level of commit 7e14d1d) it found 5,446 flops:
 
 =====  ==============  ===============  =====  ==============================================================
 Chain  Input           Output           Flops  First flop (at scan_in) and last flop (at scan_out)
 =====  ==============  ===============  =====  ==============================================================
 0      ``scan_in[0]``  ``scan_out[0]``  1,361  ``u_core.u_host_link.u_rx_fifo.u_rd_gray_sync.stage1[2]$_DFF_PN0_``,
-                                               ``u_core.u_tune_fitter.step[3]$_DFFE_PN0P_``
-1      ``scan_in[1]``  ``scan_out[1]``  1,362  ``u_core.u_power_accumulator.a_data[52]$_DFF_PN0_``,
-                                               ``u_core.u_revolution_timer.base_inc[5]$_DFFE_PN0P_``
-2      ``scan_in[2]``  ``scan_out[2]``  1,361  ``u_core.u_revolution_timer.base_inc[37]$_DFFE_PN0P_``,
+                                               ``u_core.u_power_accumulator.a_data[52]$_DFF_PN0_``
+1      ``scan_in[1]``  ``scan_out[1]``  1,362  ``u_core.u_mbist_controller.captured_acc[55]$_DFF_PN0_``,
+                                               ``u_core.u_revolution_timer.base_inc[37]$_DFFE_PN0P_``
+2      ``scan_in[2]``  ``scan_out[2]``  1,361  ``u_core.u_revolution_timer.base_inc[36]$_DFFE_PN0P_``,
                                                ``u_core.g_band[0].u_band_frontend.u_cic.integrator3[3]$_DFFE_PN0P_``
-3      ``scan_in[3]``  ``scan_out[3]``  1,362  ``u_core.g_band[0].u_band_frontend.u_cic.integrator3[35]$_DFFE_PN0P_``,
+3      ``scan_in[3]``  ``scan_out[3]``  1,362  ``u_core.g_band[0].u_band_frontend.u_cic.integrator3[37]$_DFFE_PN0P_``,
                                                ``u_core.u_fir_decimator.accumulator_q[12]$_DFFE_PN0P_``
 =====  ==============  ===============  =====  ==============================================================
 

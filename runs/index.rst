@@ -156,5 +156,25 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 918,790
+   * - :doc:`14_second_release_build`
+     - 7e14d1d (clean checkout)
+     - GDS, sign-off and own checks
+     - -0.921 / -67.83
+     - +19.31
+     - -0.121 (slow, one macro input)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 917,372
+   * - :doc:`14_second_release_build`
+     - 7e14d1d base, ECO at 01eed0b (second clean checkout)
+     - ECO database, sign-off, release bars and hand-off views
+     - +0.540 / 0
+     - +19.33
+     - +0.0007 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 932,681
 
 The bench runs are recorded in :doc:`bench`.

@@ -6,54 +6,56 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. The release build ran from a clean checkout of commit 192c9e7 (`make signoff RECORD=--record`, then `signoff run signoff/kenema_eco.toml --release`), as the run record "Release build from a clean checkout" gives in full. Three faults in the repository showed in that run (a supply point off its wire, an assertion that Icarus could not parse, and a stale pending row) and were fixed in commit 47870e3; commits c4a0097 and 71b161e then wrote the ECO's goal from the level's before map. None of them changes an input of the level's build (the synthesized netlist is byte-identical, and make rebuilt nothing of the level), and the ECO, its sign-off and the release verdict ran in the same clone after it was fast-forwarded to 71b161e. Every figure below comes from that clone unless its row says otherwise.
+Release 1.0 is **not signed off**. It comes from the second release build, which the run record "Second release build from a clean checkout" gives in full: the level `kenema` was built from a clean checkout of commit 7e14d1d and signed off there at 556c895 (`make signoff RECORD=--record`; the commits between change no input of the level), and the drop ECO `kenema_eco` ran at commit 01eed0b in a second clean checkout on that level (`make eco-signoff RECORD=--record`, then `signoff run signoff/kenema_eco.toml --release`, `make eco-clocks`, the ECO's maps, scan description and BIST drop, and `make handoff`). `make signoff` did not run as one command in this build, since the ECO's order of sessions changed after the level was built. Every figure below comes from those two clones unless its row says otherwise.
 
-- Level `kenema` (commit 192c9e7): `SIGNOFF FAIL` with 27 checks passed; `ir` then passed when run again with the corrected supply point. Open: func setup -0.478 ns on one endpoint, slew and capacitance inside the die. The own checks pass; the four-state check and the IR map passed after the fixes of 47870e3.
-- Drop ECO `kenema_eco` (commit 71b161e on that level): `SIGNOFF FAIL` with 27 checks passed (`make eco-signoff RECORD=--record`): hold misses by 0.0006 ns on one scan input in shift mode, the goal of 4.86 mV is missed at 4.878 mV, func setup is open at -0.960 ns on 138 endpoints, and slew and capacitance are open. DRC, LVS, routing, frozen, equivalence, crossings, the bench, power and the static drop pass.
-- Release bars (`--release`): `SIGNOFF FAIL` with 28 checks passed, on slack, electrical and goals (`signoff run signoff/kenema_eco.toml --release`, which admits no open item).
+- Drop ECO `kenema_eco` (01eed0b), the database that is handed off: setup (+0.540 ns) and hold (+0.0007 ns) are met in both modes at every corner, and the drop goal is met (4.601 mV against 4.85 mV). DRC, LVS, routing, antennas, frozen, equivalence, rtl, crossings, the bench, power and the static drop pass. `SIGNOFF FAIL` with 27 checks passed: electrical is open on one slew pin and three capacitance pins, and slack and goals failed only on pending rows that nothing failed under any more, removed after the run. The own clock check reads 0.617 ns of core clock skew at the slow corner, over 0.6 ns.
+- Release bars (`--release`): `SIGNOFF FAIL` with 28 checks passed, record among them; electrical failed, and slack and goals on the same stale pending rows.
+- Level `kenema` (7e14d1d): `SIGNOFF FAIL` with 28 checks passed; func setup misses by 0.921 ns on 139 endpoints and hold by 0.121 ns on one macro input, capacitance by two pins. All fourteen own checks pass.
 
-Closed since the last level: the clock fanout, the register read misses (26 endpoints, now a two-cycle path on an RTL assertion that a new own check evaluates), and a supply point that lay off its wire. DRC, LVS, routing, antennas, crossings, equivalence, the bench on the RTL and both netlists, power and the static drop pass at both levels, and hold is met in both modes at every corner on the level. The RTL was frozen at commit 07ab48a; the only RTL change since is the packet engine's assertion, which synthesis ignores.
+Closed in this build: slew at the level (19 pins to 0), the level's pass end path (now two cycles on an RTL assertion), and on the ECO database setup (-0.960 to +0.540 ns), shift hold and the drop goal. The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
 
 ## Targets and measured results
 
+Level is commit 7e14d1d, ECO database commit 01eed0b on that level, both from the second release build.
+
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Longest frame, workload run | 4,000 core cycles | 3,417 | 192c9e7, release build, sign-off (`bench_frame_cycles`) |
-| Bench runs on the RTL and both netlists | all pass | 17 bench items, 24 gatesim items pass | 192c9e7, release build, sign-off |
-| RTL assertions, every bench run with `--assert` | all pass | 12 of 12 runs; the planted fault fails | 192c9e7, release build, `make assertions` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | 192c9e7, release build, sign-off |
-| RTL coverage | 90% of lines and branches | pass (3 of 3 items) | 192c9e7, release build, sign-off |
-| Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 55,325 synthesized at 2 bands | 192c9e7, release build (`synth_cells`) |
-| Die area | at most 6,381,000 um2 | 6,380,676 um2 (2,526 um square) | 192c9e7, release build (goal `die_area_um2`) |
-| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | 52.77% | 192c9e7, release build, `make utilization` |
-| func setup WNS, slow corner | 0 | level -0.478 ns, 1 endpoint (open); ECO database -0.960 ns, 138 endpoints, TNS -86.4 ns (open) | 192c9e7 and 71b161e, release build, sign-off |
-| Hold WNS, both modes, all corners | 0 | level +0.027 ns; ECO database -0.0006 ns (shift, fast, one scan input) | same |
-| shift setup WNS | 0 | level +19.61 ns | 192c9e7, release build, sign-off |
-| Slew, capacitance, fanout | none over | level 19, 2 and 0 pins over at the slow corner (open); ECO database 8, 1 and 0 | 192c9e7 and 71b161e, release build, sign-off |
-| Clock insertion delay, slow / fast | 3.5 ns | level 3.100 / 1.329 ns; ECO database 3.144 / 1.349 ns | 192c9e7, `make clock-check`; 71b161e, `make eco-clocks` |
-| Clock skew, slow / fast | 0.6 ns | level 0.530 / 0.196 ns; ECO database 0.534 / 0.195 ns | same |
-| Power over the virus window, typical | none | level 96.9 mW; ECO database 97.0 mW | 192c9e7 and 71b161e, release build, sign-off |
-| Static IR drop at virus power | 1.6% of 1.2 V | level 0.442% (5.30 mV, VSS); ECO database 0.407% (4.878 mV, VSS) | 47870e3 (`--only power,ir`) and 71b161e, release build |
-| Static IR drop at 1.25 times virus power | 2% | level 0.55% (6.63 mV, linear from the above); ECO database 0.51% (6.10 mV) | same |
-| ECO goal: worst drop | 4.86 mV (5.30 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.878 mV (missed by 0.018 mV) | 71b161e, release build (goal `ir_drop_mv`) |
-| Static IR drop in each BIST group | 1.6% of 1.2 V | level worst 5.42 mV (VSS) over the three groups; ECO database FFT banks 3.25 mV, FIR, window and accumulators 3.16 mV, history 2.65 mV (VSS) | 192c9e7, `make bist-ir`; 71b161e, `make eco-bist-ir` |
-| Routing, antennas | clean | 0 router violations, 0 antenna nets, no open net at the level; the same on the ECO database | 192c9e7 and 71b161e, release build, sign-off |
-| DRC (main rules, density), LVS | clean | level 0 markers, 27 of 27 LVS items; the same on the ECO database | same |
-| Scan shift, BIST, four-state simulations on the final netlist | pass | pass | 192c9e7, release build, `make own-checks` (four-state run again at 47870e3) |
+| Longest frame, workload run | 4,000 core cycles | 3,417 | level and ECO database, sign-off (`bench_frame_cycles`) |
+| Bench runs on the RTL and both netlists | all pass | 17 bench items, 24 gatesim items pass | level and ECO database, sign-off |
+| RTL assertions, every bench run with `--assert` | all pass | 12 of 12 runs; both planted faults fail | level, `make assertions`, `make assertions-case` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | level, sign-off |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | level, sign-off |
+| Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 55,325 synthesized at 2 bands | level (`synth_cells`) |
+| Die area | at most 6,381,000 um2 | 6,380,676 um2 (2,526 um square) | level and ECO database (goal `die_area_um2`) |
+| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 52.79% (`make utilization`); ECO database 53.28% (sign-off's figure) | level, `make utilization`; ECO database, sign-off |
+| func setup WNS, slow corner | 0 | ECO database +0.540 ns; level -0.921 ns, 139 endpoints, TNS -67.8 ns (open) | ECO database and level, sign-off |
+| Hold WNS, both modes, all corners | 0 | ECO database +0.0007 ns (shift, fast); level -0.121 ns (slow, one macro input, open) | same |
+| shift setup WNS | 0 | ECO database +19.33 ns; level +19.31 ns | same |
+| Slew, capacitance, fanout | none over | ECO database 1, 3 and 0 pins over (open); level 0, 2 and 0 | same |
+| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.181 / 1.360 ns; level 3.132 / 1.353 ns | `make eco-clocks`; level `make clock-check` |
+| Clock skew, slow / fast | 0.6 ns | ECO database 0.617 ns (over, open) / 0.244 ns; level 0.462 / 0.209 ns | same |
+| Power over the virus window, typical | none | ECO database 98.0 mW; level 97.4 mW | sign-off |
+| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.383% (4.601 mV, VSS); level 0.441% (5.286 mV, VSS) | sign-off |
+| Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.75 mV, linear from the above); level 0.55% (6.61 mV) | same |
+| ECO goal: worst drop | 4.85 mV (5.286 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.601 mV | ECO database (goal `ir_drop_mv`) |
+| Static IR drop in each BIST group | 1.6% of 1.2 V | ECO database FFT banks 3.04 mV, FIR, window and accumulators 2.96 mV, history 2.47 mV (VSS); level worst 6.64 mV | `make eco-bist-ir` commands; level `make bist-ir` |
+| Routing, antennas | clean | 0 router violations, 0 antenna nets on both | sign-off |
+| DRC (main rules, density), LVS | clean | 0 markers, 27 of 27 LVS items on both | sign-off |
+| Scan shift, BIST, four-state simulations on the final netlist | pass | pass on the level's netlist; BIST passes on the ECO netlist | level `make own-checks`; ECO `scripts/bist.py` |
 
 ## Open items
 
-- Func setup misses by 0.478 ns on one endpoint of the level, `pass_onehot[1]` to `fit_req[1]` in the power accumulator (`runs/worst_paths.txt`). On the ECO database func setup misses by 0.960 ns on 138 endpoints: the ECO repairs hold but not setup, and its whole-die route under the new straps lengthened a tree of single-strength buffers from the host receive FIFO into the packet engine's payload register. The next ECO needs a setup repair on its global route. Five attempts are on record (run record "Release build from a clean checkout"); the last, a trial that was not committed, reached -0.368 ns at the same endpoint in the fix stage's repair.
-- Slew on 19 pins at the slow corner (bit 7 of accumulator 0's BIST address against the macro pin's 0.595 ns, and the fitter's trim register nets) and capacitance on two trim nets.
+- Electrical on the ECO database: slew on bit 7 of FFT bank 1's BIST address (0.643 ns against the macro pin's 0.595 ns), capacitance on two trim register nets (worst 316 fF) and, in shift mode, on one buffer of the scan enable tree (372 fF), which func mode holds constant so the ECO's func-mode repair skips it. Two attempts on record for slew and capacitance (the fix stage's margins, then the repair on the final global route), which took the level's slew from 19 pins to 0.
+- Core clock skew on the ECO database, 0.617 ns at the slow corner against 0.6 ns (`make eco-clocks`): the earliest sink, the power accumulator's `b_addr[6]`, is 0.106 ns earlier than on the level.
+- The level misses func setup by 0.921 ns on 139 endpoints: the final route's shift-mode hold repair put three delay cells (2.07 ns) on the host receive FIFO's read logic, because in test mode the host tree reaches its flops about 1.8 ns before the core tree; the ECO's func session repaired it on the ECO database. The next level should balance the test clock into the host and ADC trees with the core tree. Six attempts on the level are on record (run records "Release build from a clean checkout" and "Second release build from a clean checkout"). The level also misses hold by 0.121 ns on one macro input.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- The drop ECO misses its goal by 0.018 mV (4.878 mV against 4.86 mV) and shift hold by 0.0006 ns on one scan input. Both are on the pending list, written after the run. The own hot-spot check `make eco-targets` fails at two VDD spots by under 0.02 mV (run record, "Drop by level and at the hot spots").
-- The hand-off views were built by `make handoff` in the release clone from the ECO database, with its misses above.
+- The hand-off views were built by `make handoff` in the ECO clone from the ECO database, with its misses above.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stage on the routed database, which the final views are taken from), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's sign-off, maps and scan description. `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the release build the level took 107 minutes from synthesis to the sealed GDS and its sign-off about 25 minutes; the ECO took 61 minutes before its sign-off and the sign-off 27.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stage on the routed database, which the final views are taken from), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's sign-off, maps and scan description. `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the second release build the level took 120 minutes from synthesis to the sealed GDS and its sign-off about 30 minutes beside other runs; the ECO took 65 minutes from its shift session to its GDS, and its sign-off 37.
 
 ## Tools
 
