@@ -28,13 +28,11 @@ proc stop {message} {
 # repair touched, and leaves every other cell and wire as it was.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-foreach corner {slow fast} {
-  corner_spef $::env(POST_SPEF) $corner $reports/post_$corner.spef
-  read_spef -corner $corner $reports/post_$corner.spef
-}
 
-# A net that the repair changes loses its extracted parasitics and takes its global route's, with
-# the settings of the global route stage, Metal4 over the macros included.
+# A net that the repair changes loses its extracted parasitics and takes a placement estimate: the
+# nets of new buffers are short, and an estimate from a global route of the routed die failed
+# (RSZ-0074, a route that reached one pin of two). The incremental global route that the detailed
+# route follows has the settings of the global route stage, Metal4 over the macros included.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
@@ -46,6 +44,14 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
   }
+}
+
+# Fill cells go first, as in the fix stage, so that the parasitics are estimated on the cells that stay.
+remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  corner_spef $::env(POST_SPEF) $corner $reports/post_$corner.spef
+  read_spef -corner $corner $reports/post_$corner.spef
 }
 
 # The scan enable is constant in func mode, so a repair under func constraints alone would skip its
@@ -63,7 +69,6 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 electrical_report "electrical on the extracted wires, scan enable free"
 
-remove_fillers
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
@@ -149,7 +154,9 @@ if {[dict size $touched] > 0} {
         lappend locked $inst
       }
     }
-    repair_antennas -iterations 1 -ratio_margin 10
+    # Each round costs a detailed route of the die, so the margin is wide: on a trial on the first
+    # route, a margin of 10% took three rounds for 10 diodes.
+    repair_antennas -iterations 1 -ratio_margin 30
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
