@@ -78,40 +78,10 @@ $(ECO_BUILD)/3_shift.odb: $(ECO_BUILD)/stamps/shift
 $(ECO_BUILD)/stamps/func: $(ECO_BUILD)/3_shift.odb eco/hold.tcl constraints/func.sdc FORCE
 	$(eco_stamp)
 
-$(ECO_BUILD)/4_routed.odb: $(ECO_BUILD)/stamps/func
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/func
 	ECO_DIR=$(ECO_BUILD) ECO_MODE=func ECO_INPUT=$(ECO_BUILD)/3_shift.odb BUILD_DIR=$(ECO_BUILD) \
 	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/hold_func.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_func.log; false)
 	grep -E '^eco:|antenna nets' $(ECO_BUILD)/hold_func.log
-
-# POST-ROUTE REPAIR
-# As in the flow: the ECO's route is extracted, what is still over the limits in func mode is
-# repaired on it, and only the nets that the repair touches are routed again.
-$(ECO_BUILD)/stamps/post_extract: $(ECO_BUILD)/4_routed.odb $(FLOW_DIR)/fix_extract.tcl $(FLOW_TCL) FORCE
-	$(eco_stamp)
-
-$(ECO_BUILD)/5_named.odb: $(ECO_BUILD)/stamps/post_extract
-	FIX_INPUT=$(ECO_BUILD)/4_routed.odb FIX_NAMED=$@ FIX_SPEF=$(ECO_BUILD)/5_named.spef BUILD_DIR=$(ECO_BUILD) \
-	  $(ECO_OPENROAD) -log $(ECO_BUILD)/post_extract.log $(FLOW_DIR)/fix_extract.tcl > /dev/null \
-	  || (tail -20 $(ECO_BUILD)/post_extract.log; false)
-
-$(ECO_BUILD)/stamps/post_route: $(ECO_BUILD)/5_named.odb $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/corners.tcl constraints/func.sdc FORCE
-	$(eco_stamp)
-
-$(ECO_BUILD)/6_post_route.odb: $(ECO_BUILD)/stamps/post_route
-	POST_INPUT=$(ECO_BUILD)/5_named.odb POST_SPEF=$(ECO_BUILD)/5_named.spef POST_OUTPUT=$@ \
-	  POST_REPORTS=$(ECO_BUILD)/reports/post_route POST_PREFIX=eco_post_ BUILD_DIR=$(ECO_BUILD) \
-	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/post_route.log $(FLOW_DIR)/post_route.tcl > /dev/null \
-	  || (tail -20 $(ECO_BUILD)/post_route.log; false)
-	if grep -m5 'STA-1652' $(ECO_BUILD)/post_route.log; then rm -f $@; false; fi
-	grep -E '^post-route: ' $(ECO_BUILD)/post_route.log
-
-# VIEWS
-$(ECO_BUILD)/stamps/views: $(ECO_BUILD)/6_post_route.odb eco/views.tcl eco/kit_resistance.tcl $(FLOW_TCL) FORCE
-	$(eco_stamp)
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/views
-	ECO_DIR=$(ECO_BUILD) ECO_INPUT=$(ECO_BUILD)/6_post_route.odb BUILD_DIR=$(ECO_BUILD) \
-	  $(ECO_OPENROAD) -log $(ECO_BUILD)/views.log eco/views.tcl > /dev/null || (tail -20 $(ECO_BUILD)/views.log; false)
 
 $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.spef: $(ECO_BUILD)/eco.odb
 	test -s $@

@@ -38,7 +38,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUIL
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/5_2_detail_route.odb
-fix: $(FLOW_BUILD)/5_7_post_route.odb
+fix: $(FLOW_BUILD)/5_5_fix_route.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 
 flow-ci: place flow-check flow-check-cases
@@ -162,27 +162,7 @@ $(FLOW_BUILD)/5_5_fix_route.odb: $(FLOW_BUILD)/stamps/fix_route
 	FIX_INPUT=$(FLOW_BUILD)/5_4_fix_placed.odb FIX_OUTPUT=$@ \
 	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_5_fix_route.log $(FLOW_DIR)/fix_route.tcl
 
-# POST-ROUTE REPAIR
-# The routed wires of the final route are extracted, and what is still over the limits in func mode
-# is repaired on them; only the nets that the repair touches are routed again.
-$(FLOW_BUILD)/stamps/post_extract: $(FLOW_BUILD)/5_5_fix_route.odb $(FLOW_DIR)/fix_extract.tcl $(FLOW_TCL) FORCE
-	$(stamp)
-
-$(FLOW_BUILD)/5_6_named.odb: $(FLOW_BUILD)/stamps/post_extract
-	FIX_INPUT=$(FLOW_BUILD)/5_5_fix_route.odb FIX_NAMED=$@ FIX_SPEF=$(FLOW_BUILD)/5_6_named.spef \
-	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_extract.log $(FLOW_DIR)/fix_extract.tcl
-
-$(FLOW_BUILD)/stamps/post_route: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/post_route.tcl $(CORNER_TCL) constraints/func.sdc FORCE
-	$(stamp)
-
-$(FLOW_BUILD)/5_7_post_route.odb: $(FLOW_BUILD)/stamps/post_route
-	POST_INPUT=$(FLOW_BUILD)/5_6_named.odb POST_SPEF=$(FLOW_BUILD)/5_6_named.spef POST_OUTPUT=$@ \
-	  POST_REPORTS=$(FLOW_BUILD)/reports/post_route POST_PREFIX=post_route_ \
-	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_7_post_route.log $(FLOW_DIR)/post_route.tcl
-	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_7_post_route.log; then rm -f $@; false; fi
-	grep -E '^post-route: ' $(FLOW_BUILD)/logs/5_7_post_route.log
-
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_7_post_route.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_5_fix_route.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final
