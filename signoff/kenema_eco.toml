@@ -65,7 +65,9 @@ sources.VSS = [["TopMetal2", 607.00, 320.00], ["TopMetal2", 2001.00, 320.00], ["
 # The figures above are those of the level of commit 086f6cb. The level of commit 7e14d1d, built
 # from a clean checkout, drops 5.286 mV on VSS (4.15 mV on VDD) at 97.4 mW in the ECO's before run,
 # so the same rule gives 5.286 - 0.44 = 4.85 mV. The comment above stays as it was, since the ECO's
-# stamp reads that table.
+# stamp reads that table. The level of commit d8e3ff8 (final route of c2d7f14), built from a clean
+# checkout, drops 5.289 mV on VSS (4.159 mV on VDD) at 97.5 mW in the ECO's before run, and the rule
+# gives 5.289 - 0.44 = 4.85 mV again.
 figure = "ir_drop_mv"
 max = 4.85
 
