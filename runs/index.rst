@@ -176,5 +176,25 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 932,681
+   * - :doc:`15_third_release_build`
+     - c2d7f14 route, d8e3ff8 views (clean checkout)
+     - GDS, sign-off and own checks
+     - -0.566 / -1.524
+     - +19.41
+     - +0.019 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 916,571
+   * - :doc:`15_third_release_build`
+     - level above, ECO at 3594a31 (same checkout)
+     - ECO database, sign-off, release bars and hand-off views
+     - +0.396 / 0
+     - +19.15
+     - +0.021 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 933,023
 
 The bench runs are recorded in :doc:`bench`.

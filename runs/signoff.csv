@@ -4,36 +4,36 @@ kenema,bench_bist_start_ns,794360
 kenema,bench_frame_cycles,3417
 kenema,bench_virus_end_ns,850590
 kenema,bench_virus_start_ns,684916
-kenema,cell_area_um2,917372
+kenema,cell_area_um2,916571
 kenema,core_area_um2,3.11477e+06
 kenema,die_area_um2,6.38068e+06
-kenema,excepted_endpoints,11744
+kenema,excepted_endpoints,11740
 kenema,exceptions,24
-kenema,hold_slack_ns,-0.120855
+kenema,hold_slack_ns,0.01926
 kenema,max_delays_ns,38.695
 kenema,multicycles,3
 kenema,period_ns,8.695
-kenema,power_mw,97.3795
-kenema,setup_slack_ns,-0.921044
+kenema,power_mw,97.469
+kenema,setup_slack_ns,-0.566116
 kenema,synth_cells,55325
-kenema,timed_endpoints,34638
-kenema,wire_length_um,3.56861e+06
+kenema,timed_endpoints,34636
+kenema,wire_length_um,3.56911e+06
 kenema_eco,bench_bist_end_ns,907780
 kenema_eco,bench_bist_start_ns,794360
 kenema_eco,bench_frame_cycles,3417
 kenema_eco,bench_virus_end_ns,850590
 kenema_eco,bench_virus_start_ns,684916
-kenema_eco,cell_area_um2,932681
+kenema_eco,cell_area_um2,933023
 kenema_eco,core_area_um2,3.11477e+06
 kenema_eco,die_area_um2,6.38068e+06
-kenema_eco,excepted_endpoints,11746
+kenema_eco,excepted_endpoints,11750
 kenema_eco,exceptions,24
-kenema_eco,hold_slack_ns,0.000679
+kenema_eco,hold_slack_ns,0.020991
 kenema_eco,max_delays_ns,38.695
 kenema_eco,multicycles,3
 kenema_eco,period_ns,8.695
-kenema_eco,power_mw,97.9789
-kenema_eco,setup_slack_ns,0.539792
+kenema_eco,power_mw,98.0716
+kenema_eco,setup_slack_ns,0.395656
 kenema_eco,synth_cells,55325
-kenema_eco,timed_endpoints,34639
-kenema_eco,wire_length_um,3.59028e+06
+kenema_eco,timed_endpoints,34641
+kenema_eco,wire_length_um,3.59576e+06
