@@ -113,21 +113,42 @@ set setup_target 0.2                   ;# ns, on a fresh global route
 set setup_cells 0
 set added {}
 set rounds [expr {$mode eq "func" ? {1 2 3 4} : {1}}]
+
+# ELECTRICAL
+# In the third release build (commit 3594a31), setup repair in the first round put a single-strength
+# buffer on bit 7 of the BIST address, 430 um from FFT bank 0, after that round's electrical repair
+# had run, and no later round repaired slew: its fresh global route read 1.23 ns against the macro
+# pin's 0.595 ns, and sign-off 1.02 ns. So slew, capacitance and fanout are repaired in every round
+# of both modes, after setup repair and again after hold repair. In the same build a scan enable
+# buffer of the level drove a net that its global route read at 220 fF and its detailed route at
+# 407 fF, against 300 fF: the detailed route detours long nets around the macro tiers by up to twice
+# their global route. Nets over 600 um are therefore buffered by length, so that no detour of one
+# segment can double a whole net's load.
+set max_wire_length 600                ;# um
+proc repair_electrical {} {
+  global max_wire_length
+  set_max_fanout 8 [current_design]
+  repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+}
+proc name_setup_cells {} {
+  global block before setup_cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]} {
+      $inst rename eco_setup_$setup_cells
+      incr setup_cells
+    }
+  }
+}
+
 foreach round $rounds {
   global_route -start_incremental
+  repair_electrical
+  name_setup_cells
   if {$mode eq "func"} {
-    if {$round == 1} {
-      set_max_fanout 8 [current_design]
-      repair_design -slew_margin 20 -cap_margin 20
-    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]} {
-        $inst rename eco_setup_$setup_cells
-        incr setup_cells
-      }
-    }
+    repair_electrical
+    name_setup_cells
   }
 
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
@@ -156,6 +177,8 @@ foreach round $rounds {
       lappend added $name
     }
   }
+  repair_electrical
+  name_setup_cells
 
   legalize
   route_again $eco/reports/congestion_${mode}_$round.rpt
@@ -164,6 +187,7 @@ foreach round $rounds {
   puts [format "eco: %s round %d, %d setup and %d hold cells so far, WNS %.3f ns, hold WNS %.3f ns on a fresh global route" \
     $mode $round $setup_cells [llength $added] $wns $whs]
   report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   if {$mode ne "func" || ($wns >= $setup_target && $whs >= 0)} {
     break
   }
