@@ -196,5 +196,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 933,023
+   * - :doc:`16_drop_eco_signoff`
+     - third release level, ECO at 879f446 (same checkout)
+     - ECO database, sign-off (``SIGNOFF PASS``), release bars and hand-off views
+     - +0.483 / 0
+     - +19.31
+     - +0.046 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 939,210
 
 The bench runs are recorded in :doc:`bench`.

@@ -23,17 +23,17 @@ kenema_eco,bench_bist_start_ns,794360
 kenema_eco,bench_frame_cycles,3417
 kenema_eco,bench_virus_end_ns,850590
 kenema_eco,bench_virus_start_ns,684916
-kenema_eco,cell_area_um2,933023
+kenema_eco,cell_area_um2,939210
 kenema_eco,core_area_um2,3.11477e+06
 kenema_eco,die_area_um2,6.38068e+06
-kenema_eco,excepted_endpoints,11750
+kenema_eco,excepted_endpoints,11744
 kenema_eco,exceptions,24
-kenema_eco,hold_slack_ns,0.020991
+kenema_eco,hold_slack_ns,0.045659
 kenema_eco,max_delays_ns,38.695
 kenema_eco,multicycles,3
 kenema_eco,period_ns,8.695
-kenema_eco,power_mw,98.0716
-kenema_eco,setup_slack_ns,0.395656
+kenema_eco,power_mw,98.284
+kenema_eco,setup_slack_ns,0.48264
 kenema_eco,synth_cells,55325
-kenema_eco,timed_endpoints,34641
-kenema_eco,wire_length_um,3.59576e+06
+kenema_eco,timed_endpoints,34638
+kenema_eco,wire_length_um,3.60363e+06

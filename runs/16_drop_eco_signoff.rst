@@ -1,0 +1,52 @@
+Drop ECO signed off on the third release build's level
+=====================================================
+
+The clone of the third release build (run record "Third release build from a clean checkout") kept its level: the final route of commit c2d7f14 with the final views of d8e3ff8. Only the drop ECO's session script changed, so only the ECO was built again on that level, in the same clone. The level's figures below are those of that build, signed off again.
+
+What changed
+------------
+
+The third release build's ECO database failed electrical on two pins: bit 7 of the BIST address of both FFT banks, 1.02 ns against the macro pins' 0.595 ns. The net is driven by ``eco_setup_380``, a single-strength buffer that the func session's first round added after that round's slew repair, 430 um from FFT bank 0's pin; no later round repaired slew. A fresh global route of that database read the net at 145 fF and 1.23 ns, so the global route saw the miss: it came after the last electrical repair, not from the route.
+
+- a0f743e: slew, capacitance and fanout are repaired in every round of both sessions, after setup repair and again after hold repair, and nets over 600 um were buffered by length. On this level the shift session then added 808 buffers by length on the wires that cross the macro tiers; repair's own legalization carried one cell 272.6 um, and the session's fresh global route read -0.173 ns of shift hold. The ECO was stopped in its func session.
+- 879f446: buffering by length dropped; capacitance is repaired to a 40% margin, since a scan enable net of the level had read 220 fF on its global route and 407 fF after detailed routing, against 300 fF. Shift mode now repairs in rounds until a fresh global route reads no hold miss, as func mode does for setup. Cells that repair moves are counted in the log (none moved in this build).
+- fa9bca9: the ECO's slew row removed from ``signoff/pending``, since nothing failed under it any more (a sign-off run at 879f446, stopped after its timing checks, had failed only on that stale row).
+
+Runs
+----
+
+At a0f743e, ``make signoff RECORD=--record`` (01:15 UTC) signed off the unchanged level and ran the own checks, and was stopped in the ECO's func session (above). At 879f446, ``make eco-signoff RECORD=--record`` (02:04 UTC) built the ECO again from its shift session; at fa9bca9, ``make eco-signoff RECORD=--record`` (03:34 to 04:15 UTC) signed it off, with nothing to rebuild.
+
+The level (``build/signoff/full``, a0f743e): ``SIGNOFF OPEN`` with 28 checks passed; open are slack (func setup -0.566 ns, 11 endpoints, TNS -1.52 ns) and electrical (the scan enable buffer ``fanout18664`` at 407 fF in shift mode and its eight loads over their slew limit), each on its pending row; hold +0.019 ns. These are the third release build's figures. ``make own-checks``: 13 of 14 pass; the clock check fails (core clock skew 0.623 ns at the slow corner).
+
+The ECO (879f446): the straps and clock buffer moves are those of the third release build (62 TopMetal1 and 23 TopMetal2 straps, 3,141 via stacks, 237 clock buffers moved by at most 25 um). The shift session added 212 electrical and 514 hold cells in one round, with +0.103 ns of hold on its fresh route. The func session read +0.097, +0.130, +0.147 and +0.144 ns of setup on the fresh routes of its four rounds (hold -0.191 ns after the first, then met), added 639 electrical and setup cells and 206 hold cells and resized 595; its detailed route with antenna rounds added 228 diodes. From the shift session to the GDS took 73 minutes.
+
+``signoff run signoff/kenema_eco.toml -j 4 --record`` (``build/eco/signoff``, fa9bca9) ended in ``SIGNOFF PASS`` with 30 checks passed (not applicable: rebuilt, levels, faults, record).
+
+=============================  =========================  ============================
+Figure                         ECO, third release build   This ECO database
+=============================  =========================  ============================
+func setup WNS, slow corner    +0.396 ns                  +0.483 ns
+hold WNS, both modes           +0.021 ns                  +0.046 ns (shift, fast)
+shift setup WNS                +19.15 ns                  +19.31 ns
+slew, capacitance, fanout      2, 0, 0 pins over          0, 0, 0
+VSS / VDD worst drop           4.582 / 3.602 mV           4.591 / 3.616 mV (goal 4.85)
+power, virus window, typical   98.1 mW                    98.3 mW
+cell area                      933,023 um2                939,210 um2
+utilization (sign-off count)   53.29%                     53.49%
+=============================  =========================  ============================
+
+Frozen (logic, ports, pins, pin order, outline), DRC (591 rules and density), LVS (174,785 instances, 63,711 nets, 54 ports), routing, antennas, equivalence, rtl, crossings, the bench and gate-level runs, power and ir passed. The run wrote the ECO's rows of ``runs/signoff.csv``; the level's rows come from the run at a0f743e, and equal the third release build's.
+
+Release bars and hand-off views
+-------------------------------
+
+``signoff run signoff/kenema_eco.toml -j 3 -D base=build/flow -D odb=build/eco/eco.odb -D gds=build/eco/eco.gds --release`` (``build/signoff/release``, fa9bca9, 03:34 to 04:24 UTC, beside the ECO's sign-off) ended in ``SIGNOFF PASS`` with 31 checks passed, record and goals among them (not applicable: rebuilt, levels, faults).
+
+``make handoff`` (04:16 to 04:25 UTC) built every view from this ECO database and passed its checks: the Liberty models, one corner a session, match the flat timing within 0.028 ns (slow), 0.021 ns (typical) and 0.017 ns (fast) on 33 pins; the slow model fails against the fast corner's timing and the swapped pad list fails, as their cases require; the pad list equals ``doc/pad_list.txt``. Pin timing, worst over the bus and the three corners: ``adc_data`` setup 5.36 ns (slow, limit 6.0 ns), hold -1.11 ns (fast, limit 1.0 ns); host input setup 7.90 ns (slow, limit 11.0 ns), hold -1.22 ns (fast, limit 2.0 ns); host output clock-to-out 7.36 ns at most (slow, limit 12.0 ns) and 2.14 ns at least (fast, limit 0 ns).
+
+What is open
+------------
+
+- The level ``kenema``: func setup -0.566 ns on 11 endpoints, the scan enable net over its capacitance limit in shift mode and its loads over their slew limit, and core clock skew 0.623 ns at the slow corner (own clock check), as in the third release build.
+- Not run on this ECO database: ``make eco-clocks`` (its tree is the third release build's, whose ECO database read 0.642 ns of skew at the slow corner), ``make eco-bist-ir``, ``make eco-targets``, ``make eco-levels``, ``make eco-cases``, ``make eco-scan``, and the scan and BIST simulations on its netlist.

@@ -6,17 +6,16 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. It comes from the third release build, which the run record "Third release build from a clean checkout" gives in full: one clean checkout of commit c2d7f14 ran `make signoff RECORD=--record` through the level's final route, and the same checkout, fast-forwarded to d8e3ff8 (which takes out a post-route stage that had opened clock nets) and to 3594a31 (a comment on the ECO's goal), ran `make signoff RECORD=--record` again, which rebuilt the level's final views and sealed GDS, signed off the level, rebuilt and signed off the drop ECO; `make own-checks`, `make eco-clocks`, `make eco-scan`, `make handoff` and `signoff run signoff/kenema_eco.toml --release` ran in the same checkout, beside it; that make run was stopped once the ECO's sign-off had ended, so `make eco-cases` did not run in this build, and the ECO's map was drawn by the command of `make eco-map`. Every figure below comes from that checkout unless its row says otherwise.
+Release 1.0 is the drop ECO database `kenema_eco` of commit 879f446, built on the level of the third release build, and it is **signed off**: `signoff run signoff/kenema_eco.toml` ended in `SIGNOFF PASS` (30 checks passed) and the `--release` run in `SIGNOFF PASS` (31 checks passed). The run record "Drop ECO signed off on the third release build's level" gives it in full. The clean checkout of the third release build (run record "Third release build from a clean checkout": the level's final route from commit c2d7f14 and its final views from d8e3ff8) was fast-forwarded to a0f743e, where `make signoff RECORD=--record` signed off the unchanged level and ran the own checks, then to 879f446 and fa9bca9, where `make eco-signoff RECORD=--record` built and signed off the ECO; the `--release` run and `make handoff` ran in the same checkout. Every figure below comes from that checkout unless its row says otherwise.
 
-- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.396 ns) and hold (+0.021 ns) are met in both modes at every corner, the drop goal is met (4.582 mV against 4.85 mV), and capacitance is closed. DRC, LVS, routing, antennas, frozen, equivalence, rtl, crossings, the bench, power and the static drop pass. `SIGNOFF FAIL` with 29 checks passed: electrical fails on two slew pins (bit 7 of both FFT banks' BIST address) and on a pending capacitance row that nothing failed under any more, removed after the run. The own clock check reads 0.642 ns of core clock skew at the slow corner, over 0.6 ns.
-- Release bars (`--release`): `SIGNOFF FAIL` with 30 checks passed, record and goals among them; only electrical failed, on the same two slew pins and the stale capacitance row.
-- Level `kenema`: `SIGNOFF FAIL` with 28 checks passed. Func setup misses by 0.566 ns on 11 endpoints (TNS -1.52 ns); hold is met (+0.019 ns). One scan enable buffer is over the capacitance limit in shift mode and its eight loads over their slew limit. 13 of the 14 own checks pass; the clock check reads 0.623 ns of core clock skew at the slow corner, over 0.6 ns.
+- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.483 ns) and hold (+0.046 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.591 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check was not run on it; its tree is the third release build's, whose ECO database read 0.642 ns of core clock skew at the slow corner, over 0.6 ns.
+- Level `kenema`: `SIGNOFF OPEN` with 28 checks passed; func setup misses by 0.566 ns on 11 endpoints and one scan enable buffer is over the capacitance limit in shift mode, with its eight loads over their slew limit, each on its pending row. 13 of the 14 own checks pass; the clock check reads 0.623 ns of core clock skew at the slow corner.
 
-Closed in this build: the level's hold (-0.121 to +0.019 ns), the level's host receive FIFO path (now +1.48 ns; the test clock muxes' trees are balanced to the core tree in shift mode), the level's trim register capacitance, and the ECO database's capacitance (the trim nets and the scan enable buffer). The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
+The ECO's two slew pins of the third release build were a buffer that setup repair added after the last slew repair; each round now repairs slew, capacitance and fanout after setup and after hold repair. The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
 
 ## Targets and measured results
 
-Level: final route of commit c2d7f14, final views at d8e3ff8; ECO database at 3594a31 on that level; all from the third release build.
+Level: final route of commit c2d7f14, final views at d8e3ff8, signed off again at a0f743e; ECO database at 879f446 on that level, signed off at fa9bca9; all in the third release build's checkout.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -27,17 +26,17 @@ Level: final route of commit c2d7f14, final views at d8e3ff8; ECO database at 35
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | level, sign-off |
 | Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 55,325 synthesized at 2 bands | level (`synth_cells`) |
 | Die area | at most 6,381,000 um2 | 6,380,676 um2 (2,526 um square) | level and ECO database (goal `die_area_um2`) |
-| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 52.77% (`make utilization`); ECO database 53.29% (sign-off's figure) | level, `make utilization`; ECO database, sign-off |
-| func setup WNS, slow corner | 0 | ECO database +0.396 ns; level -0.566 ns, 11 endpoints, TNS -1.52 ns (open) | ECO database and level, sign-off |
-| Hold WNS, both modes, all corners | 0 | ECO database +0.021 ns; level +0.019 ns (shift, fast) | same |
-| shift setup WNS | 0 | ECO database +19.15 ns; level +19.41 ns | same |
-| Slew, capacitance, fanout | none over | ECO database 2, 0 and 0 pins over (slew open); level 8, 1 and 0 (open) | same |
-| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.223 / 1.373 ns; level 3.220 / 1.378 ns | `make eco-clocks`; level `make clock-check` |
-| Clock skew, slow / fast | 0.6 ns | ECO database 0.642 ns (over, open) / 0.256 ns; level 0.623 ns (over, open) / 0.239 ns | same |
-| Power over the virus window, typical | none | ECO database 98.1 mW; level 97.5 mW | sign-off |
-| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.382% (4.582 mV, VSS); level 0.441% (5.289 mV, VSS) | sign-off |
-| Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.73 mV, linear from the above); level 0.55% (6.61 mV) | same |
-| ECO goal: worst drop | 4.85 mV (5.289 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.582 mV | ECO database (goal `ir_drop_mv`) |
+| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 52.77% (`make utilization`); ECO database 53.49% (sign-off's figure) | level, `make utilization`; ECO database, sign-off |
+| func setup WNS, slow corner | 0 | ECO database +0.483 ns; level -0.566 ns, 11 endpoints, TNS -1.52 ns (open) | ECO database and level, sign-off |
+| Hold WNS, both modes, all corners | 0 | ECO database +0.046 ns; level +0.019 ns (shift, fast) | same |
+| shift setup WNS | 0 | ECO database +19.31 ns; level +19.41 ns | same |
+| Slew, capacitance, fanout | none over | ECO database 0, 0 and 0 pins over; level 8, 1 and 0 (open) | same |
+| Clock insertion delay, slow / fast | 3.5 ns | level 3.220 / 1.378 ns; ECO database not measured (third release ECO database 3.223 / 1.373 ns) | level `make clock-check`; third release build `make eco-clocks` |
+| Clock skew, slow / fast | 0.6 ns | level 0.623 ns (over, open) / 0.239 ns; ECO database not measured (third release ECO database 0.642 ns, over / 0.256 ns) | same |
+| Power over the virus window, typical | none | ECO database 98.3 mW; level 97.5 mW | sign-off |
+| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.383% (4.591 mV, VSS); level 0.441% (5.289 mV, VSS) | sign-off |
+| Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.74 mV, linear from the above); level 0.55% (6.61 mV) | same |
+| ECO goal: worst drop | 4.85 mV (5.289 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.591 mV | ECO database (goal `ir_drop_mv`) |
 | Static IR drop in each BIST group | 1.6% of 1.2 V | level worst 7.31 mV (VSS); not run on this ECO database (second release ECO database: FFT banks 3.04 mV, FIR, window and accumulators 2.96 mV, history 2.47 mV) | level `make bist-ir`; second release build |
 | Routing, antennas | clean | 0 router violations, 0 antenna nets on both | sign-off |
 | DRC (main rules, density), LVS | clean | 0 markers, 27 of 27 LVS items on both | sign-off |
@@ -45,12 +44,11 @@ Level: final route of commit c2d7f14, final views at d8e3ff8; ECO database at 35
 
 ## Open items
 
-- Slew on the ECO database: bit 7 of the BIST address of both FFT banks, 1.02 ns against the macro pins' 0.595 ns at the slow corner, after the ECO's whole-die route; its func session's repair on the global route before that route had read it inside the limit. Three attempts on record (the fix stage's margins, the repair on the final global route, and a repair on the extracted wires of the final route, which was withdrawn because its incremental route opened clock nets).
-- Core clock skew, 0.623 ns on the level and 0.642 ns on the ECO database at the slow corner, against 0.6 ns (own clock check): the H-tree level spreads over 1 ns, and the earliest sinks are the tune fitter's `trim[43]` and the FIR's `product_q[23]`.
-- The level misses func setup by 0.566 ns on 11 endpoints (a single-strength gate driving 215 fF on the final route, which repairs only shift hold), and one scan enable buffer (`fanout18664`) is over the capacitance limit in shift mode, with its loads over their slew limit; the ECO's func session repairs setup on its own route and met it.
-- The ADC data setup at the pins is 5.35 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
+- Core clock skew, 0.623 ns on the level at the slow corner, against 0.6 ns (own clock check), and 0.642 ns on the third release build's ECO database with the same tree; the clock check was not run on this ECO database. The H-tree level spreads over 1 ns; the earliest sinks are the tune fitter's `trim[43]` and the FIR's `product_q[23]`.
+- The level misses func setup by 0.566 ns on 11 endpoints (a single-strength gate driving 215 fF on the final route, which repairs only shift hold), and one scan enable buffer (`fanout18664`) is over the capacitance limit in shift mode, with its loads over their slew limit; the ECO's sessions repair both on their own route and met them.
+- The ADC data setup at the pins is 5.36 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- The BIST drop and the scan and BIST simulations were not run on this ECO database; the level's netlist passed them. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png`; the level's map is `runs/ir_map_release.png`.
+- The BIST drop and the scan and BIST simulations were not run on this ECO database; the level's netlist passed them. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (the third release build's ECO database, whose straps this one shares); the level's map is `runs/ir_map_release.png`.
 
 ## Building and testing
 
