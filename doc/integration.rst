@@ -69,10 +69,10 @@ Operation                              Power         ``VDD``      Average per pa
 power virus (workload window, every    98.3 mW       81.9 mA      13.7 mA          release ECO database (879f446),
 clock gate open)                                                                   sign-off
 power virus, level before the ECO      97.5 mW       81.2 mA      13.5 mA          third release level (d8e3ff8), sign-off 
-memory BIST, FIR line, window and      57.8 mW       48.2 mA      8.0 mA           second release ECO database (01eed0b),
-accumulators (worst window)                                                        ``make bist-ir``
-memory BIST, FFT banks                 54.4 mW       45.3 mA      7.6 mA           same
-memory BIST, history                   50.6 mW       42.2 mA      7.0 mA           same
+memory BIST, FIR line, window and      57.9 mW       48.3 mA      8.0 mA           release ECO database (879f446),
+accumulators (worst window)                                                        ``make eco-bist-ir``
+memory BIST, FFT banks                 54.5 mW       45.4 mA      7.6 mA           same
+memory BIST, history                   50.7 mW       42.3 mA      7.0 mA           same
 normal operation (HOP = 128)           not measured                                bounded by the power virus
 =====================================  ============  ===========  ===============  ==============================================
 
@@ -120,14 +120,14 @@ The limits follow from the port budgets of the specification, section "Timing bu
 Scan and BIST access
 --------------------
 
-Scan needs ``test_mode`` high, ``core_clk`` at 20 MHz as the scan clock and the three resets held high. ``scan_en`` high shifts and low captures. The two test clock muxes then drive the ADC and host clock trees from ``core_clk``, so ``adc_clk`` and ``host_clk`` may be idle. The four chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,361, 1,362, 1,361 and 1,362 flops (``doc/scan_description.txt``, from the third release ECO database; the release ECO database has the same chains). The shift constraints give the tester 20 ns of input and output delay at 50 ns. No test patterns are delivered yet.
+Scan needs ``test_mode`` high, ``core_clk`` at 20 MHz as the scan clock and the three resets held high. ``scan_en`` high shifts and low captures. The two test clock muxes then drive the ADC and host clock trees from ``core_clk``, so ``adc_clk`` and ``host_clk`` may be idle. The four chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,361, 1,362, 1,361 and 1,362 flops (``doc/scan_description.txt``, from the release ECO database). The shift constraints give the tester 20 ns of input and output delay at 50 ns. No test patterns are delivered yet.
 
 Memory BIST runs in normal mode over the host link. BIST_START runs March C- on all nine memories in three groups in about 13,000 core cycles, and STATUS, BIST_RESULT and BIST_FAIL_i give the result (interface note, section "BIST").
 
 Open items
 ----------
 
-- The release ECO database is signed off: setup, hold, slew, capacitance and fanout are met in both modes at every corner, and every figure of the I/O timing table meets its limit. The own clock check was not run on it; the same tree read 0.642 ns of core clock skew at the slow corner on the third release ECO database, against 0.6 ns (README, open items).
+- The release ECO database is signed off: setup, hold, slew, capacitance and fanout are met in both modes at every corner, and every figure of the I/O timing table meets its limit. Its core clock skew is 0.600 ns at the slow corner, at the 0.6 ns limit (README, open items).
 - The views were built by ``make handoff`` in the build's checkout, from the release ECO database.
 - The timing models carry no derate. A board analysis that reads them should add the 5% derate or take its margins from the table above.
 - The core current in normal operation and the ``IOVDD`` current have not been measured.

@@ -45,8 +45,19 @@ Release bars and hand-off views
 
 ``make handoff`` (04:16 to 04:25 UTC) built every view from this ECO database and passed its checks: the Liberty models, one corner a session, match the flat timing within 0.028 ns (slow), 0.021 ns (typical) and 0.017 ns (fast) on 33 pins; the slow model fails against the fast corner's timing and the swapped pad list fails, as their cases require; the pad list equals ``doc/pad_list.txt``. Pin timing, worst over the bus and the three corners: ``adc_data`` setup 5.36 ns (slow, limit 6.0 ns), hold -1.11 ns (fast, limit 1.0 ns); host input setup 7.90 ns (slow, limit 11.0 ns), hold -1.22 ns (fast, limit 2.0 ns); host output clock-to-out 7.36 ns at most (slow, limit 12.0 ns) and 2.14 ns at least (fast, limit 0 ns).
 
+Checks after the sign-off
+-------------------------
+
+In the same checkout, after the runs above (05:10 to 05:35 UTC):
+
+- ``make eco-clocks``: the ECO database passes at both corners, insertion 3.211 ns and skew 0.600 ns at the slow corner (2.472 to 3.211 ns, 0.140 ns of common path credit, from the power accumulator's ``b_addr[3]`` to the revolution timer's ``base_inc[37]``), and 1.353 / 0.204 ns at the fast corner. The slow skew is at the limit. The level reads 0.623 ns and fails, as before.
+- ``make eco-bist-ir``: the BIST of all nine memories passes on the ECO netlist (groups of 2,568, 5,201 and 5,129 core cycles), and the worst drop in each group's windows is, VSS and VDD: FFT banks 3.02 and 2.05 mV (54.5 mW), FIR line, window and accumulators 2.95 and 1.90 mV (57.9 mW), history 2.45 and 1.71 mV (50.7 mW), all under 19.2 mV.
+- ``make scan-shift NETLIST=build/eco/eco.v CHECKS_BUILD=build/eco/checks``: the chain test through all four chains passes on the ECO netlist. These two are the steps of ``make eco-tests``, which ``make signoff`` runs last from commit 18190db on.
+- ``make eco-scan`` wrote ``doc/scan_description.txt`` from the ECO database (the same chains and end flops as before); ``make eco-map`` drew ``runs/ir_eco_release.png`` (VSS before 5.289 mV, after 4.591 mV, on one scale); ``runs/layout.png`` is this ECO database, drawn by ``flow/layout_image.py`` from its DEF with the command of the flow's picture stage.
+
 What is open
 ------------
 
 - The level ``kenema``: func setup -0.566 ns on 11 endpoints, the scan enable net over its capacitance limit in shift mode and its loads over their slew limit, and core clock skew 0.623 ns at the slow corner (own clock check), as in the third release build.
-- Not run on this ECO database: ``make eco-clocks`` (its tree is the third release build's, whose ECO database read 0.642 ns of skew at the slow corner), ``make eco-bist-ir``, ``make eco-targets``, ``make eco-levels``, ``make eco-cases``, ``make eco-scan``, and the scan and BIST simulations on its netlist.
+- The ECO database's core clock skew is at its limit (0.600 ns at the slow corner).
+- Not run on this ECO database: ``make eco-targets``, ``make eco-levels``, and the four-state simulation.

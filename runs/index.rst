@@ -206,5 +206,25 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 939,210
+   * - :doc:`17_fourth_release_build`
+     - af2b496 fix route on the third release build's fix stage (clean checkout, branch ``level-func-last``)
+     - GDS, sign-off (``SIGNOFF OPEN``) and own checks (14 of 14)
+     - -0.224 / -0.224
+     - +19.22
+     - +0.052
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 927,345
+   * - :doc:`17_fourth_release_build`
+     - level above, ECO at 879f446 (same checkout)
+     - ECO database, sign-off (``SIGNOFF FAIL``: setup)
+     - -0.442 / -0.755
+     - met
+     - met
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - see record
 
 The bench runs are recorded in :doc:`bench`.

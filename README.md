@@ -8,7 +8,7 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 Release 1.0 is the drop ECO database `kenema_eco` of commit 879f446, built on the level of the third release build, and it is **signed off**: `signoff run signoff/kenema_eco.toml` ended in `SIGNOFF PASS` (30 checks passed) and the `--release` run in `SIGNOFF PASS` (31 checks passed). The run record "Drop ECO signed off on the third release build's level" gives it in full. The clean checkout of the third release build (run record "Third release build from a clean checkout": the level's final route from commit c2d7f14 and its final views from d8e3ff8) was fast-forwarded to a0f743e, where `make signoff RECORD=--record` signed off the unchanged level and ran the own checks, then to 879f446 and fa9bca9, where `make eco-signoff RECORD=--record` built and signed off the ECO; the `--release` run and `make handoff` ran in the same checkout. Every figure below comes from that checkout unless its row says otherwise.
 
-- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.483 ns) and hold (+0.046 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.591 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check was not run on it; its tree is the third release build's, whose ECO database read 0.642 ns of core clock skew at the slow corner, over 0.6 ns.
+- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.483 ns) and hold (+0.046 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.591 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check passes on it: insertion 3.211 ns and skew 0.600 ns at the slow corner, at the limit, and 1.353 / 0.204 ns at the fast corner (`make eco-clocks`). The chain test through all four chains and the memory BIST of all nine macros pass on its netlist.
 - Level `kenema`: `SIGNOFF OPEN` with 28 checks passed; func setup misses by 0.566 ns on 11 endpoints and one scan enable buffer is over the capacitance limit in shift mode, with its eight loads over their slew limit, each on its pending row. 13 of the 14 own checks pass; the clock check reads 0.623 ns of core clock skew at the slow corner.
 
 The ECO's two slew pins of the third release build were a buffer that setup repair added after the last slew repair; each round now repairs slew, capacitance and fanout after setup and after hold repair. The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
@@ -31,24 +31,25 @@ Level: final route of commit c2d7f14, final views at d8e3ff8, signed off again a
 | Hold WNS, both modes, all corners | 0 | ECO database +0.046 ns; level +0.019 ns (shift, fast) | same |
 | shift setup WNS | 0 | ECO database +19.31 ns; level +19.41 ns | same |
 | Slew, capacitance, fanout | none over | ECO database 0, 0 and 0 pins over; level 8, 1 and 0 (open) | same |
-| Clock insertion delay, slow / fast | 3.5 ns | level 3.220 / 1.378 ns; ECO database not measured (third release ECO database 3.223 / 1.373 ns) | level `make clock-check`; third release build `make eco-clocks` |
-| Clock skew, slow / fast | 0.6 ns | level 0.623 ns (over, open) / 0.239 ns; ECO database not measured (third release ECO database 0.642 ns, over / 0.256 ns) | same |
+| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.211 / 1.353 ns; level 3.220 / 1.378 ns | `make eco-clocks`; level `make clock-check` |
+| Clock skew, slow / fast | 0.6 ns | ECO database 0.600 / 0.204 ns (at the limit at the slow corner); level 0.623 ns (over, open) / 0.239 ns | same |
 | Power over the virus window, typical | none | ECO database 98.3 mW; level 97.5 mW | sign-off |
 | Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.383% (4.591 mV, VSS); level 0.441% (5.289 mV, VSS) | sign-off |
 | Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.74 mV, linear from the above); level 0.55% (6.61 mV) | same |
 | ECO goal: worst drop | 4.85 mV (5.289 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.591 mV | ECO database (goal `ir_drop_mv`) |
-| Static IR drop in each BIST group | 1.6% of 1.2 V | level worst 7.31 mV (VSS); not run on this ECO database (second release ECO database: FFT banks 3.04 mV, FIR, window and accumulators 2.96 mV, history 2.47 mV) | level `make bist-ir`; second release build |
+| Static IR drop in each BIST group | 1.6% of 1.2 V | ECO database, VSS: FFT banks 3.02 mV, FIR, window and accumulators 2.95 mV, history 2.45 mV; level worst 7.31 mV (VSS) | `make eco-bist-ir`; level `make bist-ir` |
 | Routing, antennas | clean | 0 router violations, 0 antenna nets on both | sign-off |
 | DRC (main rules, density), LVS | clean | 0 markers, 27 of 27 LVS items on both | sign-off |
-| Scan shift, BIST, four-state simulations on the final netlist | pass | pass on the level's netlist | level `make own-checks` |
+| Scan shift, BIST, four-state simulations on the final netlist | pass | scan shift and BIST pass on the ECO netlist; scan shift, BIST and four-state pass on the level's | `make eco-bist-ir` and `make scan-shift` on the ECO netlist (the steps of `make eco-tests`); level `make own-checks` |
 
 ## Open items
 
-- Core clock skew, 0.623 ns on the level at the slow corner, against 0.6 ns (own clock check), and 0.642 ns on the third release build's ECO database with the same tree; the clock check was not run on this ECO database. The H-tree level spreads over 1 ns; the earliest sinks are the tune fitter's `trim[43]` and the FIR's `product_q[23]`.
+- Core clock skew, 0.623 ns on the level at the slow corner, against 0.6 ns (own clock check); the ECO database reads 0.600 ns, at the limit. The H-tree level spreads over 1 ns; the level's earliest sinks are the tune fitter's `trim[43]` and the FIR's `product_q[23]`.
 - The level misses func setup by 0.566 ns on 11 endpoints (a single-strength gate driving 215 fF on the final route, which repairs only shift hold), and one scan enable buffer (`fanout18664`) is over the capacitance limit in shift mode, with its loads over their slew limit; the ECO's sessions repair both on their own route and met them.
 - The ADC data setup at the pins is 5.36 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- The BIST drop and the scan and BIST simulations were not run on this ECO database; the level's netlist passed them. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (the third release build's ECO database, whose straps this one shares); the level's map is `runs/ir_map_release.png`.
+- The four-state simulation and the simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's map is `runs/ir_map_release.png`; the layout picture is the ECO database.
+- A fourth build (run record "Fourth release build: clock regions balanced again and the fix route in two sessions", branch `level-func-last`, not merged) balances the clock regions again before the final route and repairs func setup on the level's final global route: the level then passes electrical and the own clock check (skew 0.529 ns) and misses setup by 0.224 ns on one endpoint, but its ECO database missed func setup by 0.442 ns on the same `clear` path, which single-strength buffers on a broadcast net limit, so it is not the release.
 
 ## Building and testing
 
