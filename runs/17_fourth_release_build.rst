@@ -48,4 +48,4 @@ The before run gives VSS 5.313 mV and VDD 4.18 mV at 97.9 mW; the ECO's goal sta
 What this build leaves
 ----------------------
 
-The fourth build closes the level's electrical misses and the core clock skew on both databases (0.529 ns on the level, 0.508 ns on its ECO database), and takes the level's setup miss from 11 endpoints to one, but its ECO database misses func setup on the clear path, so it is not the release. Its commits (b9f3942, 0f04b2c, af2b496, e30708e, aa583cd) stay on the branch ``level-func-last`` and are not merged; release 1.0 remains the ECO database of the run record "Drop ECO signed off on the third release build's level". The clear path is limited by single-strength cells (``place14098``, ``cell_3724``, ``fanout20648``, ``place17299``) that the placement stage's repair put on a broadcast net and that later repair on global routes leaves alone, since the global route reads their nets at a fraction of what detailed routing gives them. The next step is to upsize, before the last global route of each session, the single-strength drivers of the worst setup paths whose nets cross a macro tier, and then to merge the branch.
+The fourth build closes the level's electrical misses and the core clock skew on both databases (0.529 ns on the level, 0.508 ns on its ECO database), and takes the level's setup miss from 11 endpoints to one, but its ECO database misses func setup on the clear path, so it is not the release. Its commits (b9f3942, 0f04b2c, af2b496, e30708e, aa583cd, and 3e64c66, which changes only comments of ``flow/clock_balance.tcl`` after the run) stay on the branch ``level-func-last`` and are not merged, except ``make eco-tests`` (aa583cd, taken to main as 18190db); release 1.0 remains the ECO database of the run record "Drop ECO signed off on the third release build's level". The clear path is limited by single-strength cells (``place14098``, ``cell_3724``, ``fanout20648``, ``place17299``) that the placement stage's repair put on a broadcast net and that later repair on global routes leaves alone, since the global route reads their nets at a fraction of what detailed routing gives them. The next step is to upsize, before the last global route of each session, the single-strength drivers of the worst setup paths whose nets cross a macro tier, and then to merge the branch.

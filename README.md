@@ -55,7 +55,7 @@ Level: final route of commit c2d7f14, final views at d8e3ff8, signed off again a
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stage on the routed database, which the final views are taken from), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's sign-off, maps and scan description. `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route and its sign-off 40 minutes beside the ECO; the ECO took 76 minutes from its shift session to its GDS.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stage on the routed database, which the final views are taken from), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, and last `make eco-tests` (the chain test and the memory BIST with each group's drop on the ECO netlist). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route and its sign-off 40 minutes beside the ECO; in the release build the ECO took 73 minutes from its shift session to its GDS and its sign-off 41.
 
 ## Tools
 
