@@ -44,8 +44,8 @@ Level: final route of commit c2d7f14, final views at d8e3ff8, signed off again a
 
 ## Open items
 
-- Core clock skew, 0.623 ns on the level at the slow corner, against 0.6 ns (own clock check); the ECO database reads 0.600 ns, at the limit. The H-tree level spreads over 1 ns; the level's earliest sinks are the tune fitter's `trim[43]` and the FIR's `product_q[23]`.
-- The level misses func setup by 0.566 ns on 11 endpoints (a single-strength gate driving 215 fF on the final route, which repairs only shift hold), and one scan enable buffer (`fanout18664`) is over the capacitance limit in shift mode, with its loads over their slew limit; the ECO's sessions repair both on their own route and met them.
+- Core clock skew, 0.623 ns on the level at the slow corner, against 0.6 ns (own clock check); the ECO database reads 0.600 ns, at the limit. The H-tree level spreads over 1 ns; the level's earliest sinks are the tune fitter's `trim[43]` and the FIR's `product_q[23]`. Attempts on record: the planned trunk and H-tree (run record "Clock tree to the plan"), the region balance on placement estimates and the test clock balance (third release build), and a region balance on extracted clock wires (fourth build: 0.529 ns, passing, not merged).
+- The level misses func setup by 0.566 ns on 11 endpoints (a single-strength gate driving 215 fF on the final route, which repairs only shift hold), and one scan enable buffer (`fanout18664`) is over the capacitance limit in shift mode, with its loads over their slew limit; the ECO's sessions repair both on their own route and met them. Attempts on record: the fix stage on the routed database, the post-route repair (withdrawn; third release build), and the fix route in two sessions (fourth build: electrical closed, setup -0.224 ns on one endpoint, not merged).
 - The ADC data setup at the pins is 5.36 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
 - The four-state simulation and the simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's map is `runs/ir_map_release.png`; the layout picture is the ECO database.
