@@ -56,11 +56,11 @@ In the same checkout, after the runs above (05:10 to 05:35 UTC):
 - ``make eco-scan`` wrote ``doc/scan_description.txt`` from the ECO database (the same chains and end flops as before); ``make eco-map`` drew ``runs/ir_eco_release.png`` (VSS before 5.289 mV, after 4.591 mV, on one scale); ``runs/layout.png`` is this ECO database, drawn by ``flow/layout_image.py`` from its DEF with the command of the flow's picture stage.
 
 - ``make eco-levels`` (05:45 UTC), the drop split by level of the grid with the project's own solver, typical corner, VSS: before 5.65 mV (ring 3.67, TopMetal mesh 1.21, Metal5, stacks and rails 0.77 mV), after 4.96 mV (3.58, 0.87, 0.51 mV); VDD before 4.50 and after 3.91 mV; at 1.25 times virus power VSS 6.20 mV after, against the specification's 24 mV. The own solver reads the worst drop about 0.36 mV above the sign-off's (5.289 and 4.591 mV).
-- ``make eco-targets``: the worst drop of each rail meets its target (VSS 4.591 against 4.903 mV, VDD 3.616 against 3.755 mV), but 7 of the 13 named hot spots stay above theirs (the drop before less half of the rail's stack and rail share), by up to 0.18 mV: VDD-2, VDD-4, VDD-5 and VSS-4 to VSS-7. The target check fails; the ECO's goal in ``signoff/kenema_eco.toml``, the worst VSS drop at 4.85 mV, is met.
+- ``make eco-targets``: the worst drop of each rail meets its target (VSS 4.591 against 4.903 mV, VDD 3.616 against 3.755 mV), but 7 of the 12 named hot spots stay above theirs (the drop before less half of the rail's stack and rail share), by up to 0.18 mV: VDD-2, VDD-4, VDD-5 and VSS-4 to VSS-7. The target check fails; the ECO's goal in ``signoff/kenema_eco.toml``, the worst VSS drop at 4.85 mV, is met.
 
 What is open
 ------------
 
 - The level ``kenema``: func setup -0.566 ns on 11 endpoints, the scan enable net over its capacitance limit in shift mode and its loads over their slew limit, and core clock skew 0.623 ns at the slow corner (own clock check), as in the third release build.
 - The ECO database's core clock skew is at its limit (0.600 ns at the slow corner).
-- ``make eco-targets`` fails on 7 of 13 named hot spots (above). The four-state simulation was not run on this ECO database.
+- ``make eco-targets`` fails on 7 of 12 named hot spots (above). The four-state simulation was not run on this ECO database.

@@ -48,7 +48,7 @@ Level: final route of commit c2d7f14, final views at d8e3ff8, signed off again a
 - The level misses func setup by 0.566 ns on 11 endpoints (a single-strength gate driving 215 fF on the final route, which repairs only shift hold), and one scan enable buffer (`fanout18664`) is over the capacitance limit in shift mode, with its loads over their slew limit; the ECO's sessions repair both on their own route and met them. Attempts on record: the fix stage on the routed database, the post-route repair (withdrawn; third release build), and the fix route in two sessions (fourth build: electrical closed, setup -0.224 ns on one endpoint, not merged).
 - The ADC data setup at the pins is 5.36 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- `make eco-targets` fails: the worst drop of each rail meets its target, but 7 of the 13 named hot spots stay up to 0.18 mV above the target that the before map gives them (run record "Drop ECO signed off on the third release build's level"); the ECO's goal, the worst VSS drop at 4.85 mV, is met.
+- `make eco-targets` fails: the worst drop of each rail meets its target, but 7 of the 12 named hot spots stay up to 0.18 mV above the target that the before map gives them (run record "Drop ECO signed off on the third release build's level"); the ECO's goal, the worst VSS drop at 4.85 mV, is met.
 - The four-state simulation and the simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's map is `runs/ir_map_release.png`; the layout picture is the ECO database.
 - A fourth build (run record "Fourth release build: clock regions balanced again and the fix route in two sessions", branch `level-func-last`, not merged) balances the clock regions again before the final route and repairs func setup on the level's final global route: the level then passes electrical and the own clock check (skew 0.529 ns) and misses setup by 0.224 ns on one endpoint, but its ECO database missed func setup by 0.442 ns on the same `clear` path, which single-strength buffers on a broadcast net limit, so it is not the release.
 
