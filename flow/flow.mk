@@ -38,7 +38,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUIL
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/5_2_detail_route.odb
-fix: $(FLOW_BUILD)/5_5_fix_route.odb
+fix: $(FLOW_BUILD)/5_7_route_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 
 flow-ci: place flow-check flow-check-cases
@@ -183,7 +183,25 @@ $(FLOW_BUILD)/5_5_fix_route.odb: $(FLOW_BUILD)/stamps/fix_route
 	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_5_fix_route.log $(FLOW_DIR)/fix_route.tcl
 	grep -q '^fix: .* cells added in func mode' $(FLOW_BUILD)/logs/5_5_fix_route.log || { rm -f $@; false; }
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_5_fix_route.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
+# The last hold misses are repaired on the extracted wires of the fix route, and only the nets that
+# change are routed again.
+$(FLOW_BUILD)/stamps/route_extract: $(FLOW_BUILD)/5_5_fix_route.odb $(FLOW_DIR)/fix_extract.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/5_6_named.odb: $(FLOW_BUILD)/stamps/route_extract
+	FIX_INPUT=$(FLOW_BUILD)/5_5_fix_route.odb FIX_NAMED=$@ FIX_SPEF=$(FLOW_BUILD)/5_6_named.spef \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_extract.log $(FLOW_DIR)/fix_extract.tcl
+
+$(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/5_7_route_eco.odb: $(FLOW_BUILD)/stamps/route_eco
+	ECO_INPUT=$(FLOW_BUILD)/5_6_named.odb ECO_SPEF=$(FLOW_BUILD)/5_6_named.spef ECO_OUTPUT=$@ \
+	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_7_route_eco.log $(FLOW_DIR)/route_eco.tcl
+	grep -q '^route eco: WNS .* after routing' $(FLOW_BUILD)/logs/5_7_route_eco.log || { rm -f $@; false; }
+	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_7_route_eco.log; then rm -f $@; false; fi
+
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_7_route_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final

@@ -1,0 +1,166 @@
+source $::env(FLOW_DIR)/corners.tcl
+open_corners $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$clock_max_routing_layer
+
+# The last hold misses of the level are repaired here, on the extracted wires of the fix route, and
+# only the nets that change are routed again. In the fifth release build (commit 9f14c91) the fix
+# route's last fresh global route read +0.087 ns of hold at the history macro's A_DIN[54], against
+# its 0.08 ns margin, and sign-off read -0.044 ns there on the detailed route at the fast corner, in
+# both modes; this project's extraction of that database read -0.04 ns at the same pin, so the
+# extracted wires are the ones to repair on. Its endpoints under 0.05 ns of hold were macro data
+# and address inputs, which func and shift mode share, and scan data inputs of shift mode were at
+# 0.06 ns or more, so the repair is made in func mode alone.
+set hold_margin 0.05   ;# ns, at the fast corner, on the extracted wires
+
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# PARASITICS
+# Every net takes its extracted parasitics at its corner's capacitance; a net that the repair makes
+# takes its global route's. The global route has the settings of the global route stage.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal4 -adjustment 1.0
+  }
+}
+remove_fillers
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_route_eco.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  corner_spef $::env(ECO_SPEF) $corner $build/route_eco_$corner.spef
+  read_spef -corner $corner $build/route_eco_$corner.spef
+}
+puts "route eco on the extracted wires before repair:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 20 -slack_max $hold_margin -format end
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    lappend added $inst
+  } elseif {[[$inst getMaster] getName] ne [lindex $before($name) 0]} {
+    lappend resized $inst
+  }
+}
+puts [format "route eco: %d cells added, %d resized" [llength $added] [llength $resized]]
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other placed cell is locked meanwhile.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists before([$inst getName])] && $inst ni $resized} {
+    lappend kept $inst
+  }
+}
+foreach inst $kept {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst $kept {
+  lassign [$inst getLocation] x y
+  lassign [lindex $before([$inst getName]) 1] x0 y0
+  if {$x != $x0 || $y != $y0} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  stop "$moved locked cells moved in legalization"
+}
+
+# WIRES
+# Each net on a new or resized cell loses its wires and is routed again; every other net keeps its
+# detailed route.
+set touched {}
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route eco: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_route_eco_repaired.rpt
+puts "route eco on the repair's global route:"
+report_worst_slack -max
+report_worst_slack -min
+
+# DETAILED ROUTE
+proc route_details {} {
+  global build
+  detailed_route -output_drc $build/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+route_details
+
+# ANTENNAS
+set antenna_rounds 0
+while {[check_antennas -report_file $build/reports/route_eco_antenna.rpt] > 0 && $antenna_rounds < 5} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -iterations 1 -ratio_margin 10
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  route_details
+  incr antenna_rounds
+}
+
+# FILL CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUTPUT)
+
+# The routed result, extracted: the database was written first, since extraction drops the
+# router's patches from the database in memory.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/route_eco.spef
+foreach corner {slow fast} {
+  corner_spef $build/route_eco.spef $corner $build/route_eco_$corner.spef
+  read_spef -corner $corner $build/route_eco_$corner.spef
+}
+puts [format "route eco: WNS %.3f ns, hold WNS %.3f ns on the extracted wires after routing" \
+  [worst_slack -max] [worst_slack -min]]
+report_tns
+report_checks -path_delay min -group_path_count 10 -format end
