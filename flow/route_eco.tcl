@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/check_annotation.tcl
 open_corners $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -107,12 +108,24 @@ foreach inst [concat $added $resized] {
     }
   }
 }
+# The trunk and H-tree nets route under their non-default rule. On the fifth release build's
+# database (commit a110d76), the detailed route kept their wires from the fix route and left 23 of
+# them partly open (sign-off's parasitics check, and this stage's annotation check), which cut the
+# slow corner's insertion delay from 3.200 to 3.076 ns and raised its skew from 0.562 to 0.632 ns.
+# So they are routed again from the guides, as the fix route routed them.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && $net ni $touched} {
+    lappend touched $net
+    incr rule_nets
+  }
+}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route eco: [llength $touched] nets to route again"
+puts "route eco: [llength $touched] nets to route again, $rule_nets of them under the clock routing rule"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_route_eco_repaired.rpt
 puts "route eco on the repair's global route:"
 report_worst_slack -max
@@ -160,6 +173,7 @@ foreach corner {slow fast} {
   corner_spef $build/route_eco.spef $corner $build/route_eco_$corner.spef
   read_spef -corner $corner $build/route_eco_$corner.spef
 }
+check_annotation $build/reports/route_eco_annotation.txt
 puts [format "route eco: WNS %.3f ns, hold WNS %.3f ns on the extracted wires after routing" \
   [worst_slack -max] [worst_slack -min]]
 report_tns
