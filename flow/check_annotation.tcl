@@ -1,7 +1,30 @@
 # A routed database's extraction must cover every driver that has a load. OpenSTA lists a driver
 # without parasitics as unannotated and a net that is open between its pins as partially annotated.
-# Top-level ports, pads and the macros' unused outputs have no wire of their own and are left out.
+# Top-level ports, pads, the macros' unused outputs and outputs that drive no load have no wire of
+# their own and are left out.
 # Stops the session on a partial net or on an unannotated driver of any other kind.
+
+# The number of input pins and ports on the net that a cell's output pin drives.
+proc driver_loads {pin} {
+  set block [ord::get_db_block]
+  set split [string last / $pin]
+  set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "annotation: no instance for $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc check_annotation {report} {
   sta::redirect_file_begin $report
   report_parasitic_annotation -report_unannotated
@@ -21,7 +44,8 @@ proc check_annotation {report} {
     }
     if {$section eq "partial"} {
       lappend bad "partial $pin"
-    } elseif {[string first / $pin] >= 0 && ![string match */pad $pin] && ![string match *u_macro/* $pin]} {
+    } elseif {[string first / $pin] >= 0 && ![string match */pad $pin] && ![string match *u_macro/* $pin]
+              && [driver_loads $pin] > 0} {
       lappend bad "unannotated $pin"
     }
   }
