@@ -246,5 +246,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 940,222
+   * - :doc:`19_route_eco`
+     - 13e2c6d route ECO on the fifth build's fix route (same checkout)
+     - GDS, sign-off (``SIGNOFF PASS``) and own checks (14 of 14)
+     - +0.587 / 0
+     - +19.24
+     - +0.057 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 929,161
 
 The bench runs are recorded in :doc:`bench`.

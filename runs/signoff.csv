@@ -4,20 +4,20 @@ kenema,bench_bist_start_ns,794360
 kenema,bench_frame_cycles,3417
 kenema,bench_virus_end_ns,850590
 kenema,bench_virus_start_ns,684916
-kenema,cell_area_um2,929129
+kenema,cell_area_um2,929161
 kenema,core_area_um2,3.11477e+06
 kenema,die_area_um2,6.38068e+06
 kenema,excepted_endpoints,11744
 kenema,exceptions,24
-kenema,hold_slack_ns,-0.043864
+kenema,hold_slack_ns,0.057481
 kenema,max_delays_ns,38.695
 kenema,multicycles,3
 kenema,period_ns,8.695
-kenema,power_mw,97.9904
-kenema,setup_slack_ns,0.586484
+kenema,power_mw,98.0014
+kenema,setup_slack_ns,0.587437
 kenema,synth_cells,55325
 kenema,timed_endpoints,34638
-kenema,wire_length_um,3.56895e+06
+kenema,wire_length_um,3.56933e+06
 kenema_eco,bench_bist_end_ns,907780
 kenema_eco,bench_bist_start_ns,794360
 kenema_eco,bench_frame_cycles,3417

@@ -9,13 +9,13 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 Release 1.1 is the drop ECO database `kenema_eco` of the fifth release build (run record "Fifth release build: stronger drivers on long nets"), built at commit 9f14c91, and it is **signed off**: `signoff run signoff/kenema_eco.toml --record` ended in `SIGNOFF PASS` (30 checks passed) and the `--release` run in `SIGNOFF PASS` (31 checks passed). That build's checkout kept the third release build's stages up to the fix stage, whose inputs are unchanged, and rebuilt from the clock balance stage on: the balance, the fix route's shift and func sessions, the final views, the whole drop ECO, both sign-offs, the own checks, `make handoff` and the ECO's checks. Every figure below comes from that checkout unless its row says otherwise. It supersedes release 1.0, the ECO database of the run record "Drop ECO signed off on the third release build's level".
 
 - Drop ECO `kenema_eco`, the database that is handed off: setup (+0.565 ns) and hold (+0.049 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.610 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check passes on it: insertion 3.217 ns and skew 0.541 ns at the slow corner, 1.408 / 0.248 ns at the fast corner (`make eco-clocks`). The chain test through all four chains, the four-state simulation and the memory BIST of all nine macros pass on its netlist.
-- Level `kenema`: `SIGNOFF OPEN` with 29 checks passed; hold misses by 0.044 ns at one endpoint at the fast corner (the FIR's `accumulator_q[21]` to the history macro's `A_DIN[54]`), on its pending row. Func setup (+0.586 ns), electrical and the clock limits are met, and all 14 own checks pass.
+- Level `kenema`, rebuilt from the fix route with the route ECO stage at commit 13e2c6d (run record "Route ECO: the level's last hold miss repaired on the routed database"): `signoff run signoff/kenema.toml --record` ended in `SIGNOFF PASS` (30 checks passed): func setup +0.587 ns, hold +0.057 ns (shift, fast corner), no slew, capacitance or fanout pin over, and all 14 own checks pass. The fifth build's level, which release 1.1's ECO started from, had ended in `SIGNOFF OPEN` on one hold endpoint (-0.044 ns).
 
 What closed the level's setup and the ECO's: the detailed route of a net that crosses a macro tier can come out far longer than the global route that repair reads, and single-strength drivers lose about 4.3 ns per pF of it at the slow corner. Each func round of the fix route and of the ECO now gives every driver of strength 1 or 2 on a path within 1.0 ns of failing, loaded over 40 fF, a stronger cell or a 4x buffer (`flow/route_margin.tcl`). The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
 
 ## Targets and measured results
 
-Level and ECO database: the fifth release build's checkout, flow at commit 9f14c91 (run record "Fifth release build: stronger drivers on long nets"); the level's sign-off ran with the pending list of fefeb68, the ECO's with `--record` and `--release`.
+ECO database: the fifth release build's checkout, flow at commit 9f14c91 (run record "Fifth release build: stronger drivers on long nets"), signed off with `--record` and `--release`. Level: the same checkout at commit 13e2c6d, rebuilt from the fix route with the route ECO stage (run record "Route ECO: the level's last hold miss repaired on the routed database"), signed off with `--record` and an empty pending list.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -26,15 +26,15 @@ Level and ECO database: the fifth release build's checkout, flow at commit 9f14c
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | level, sign-off |
 | Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 55,325 synthesized at 2 bands | level (`synth_cells`) |
 | Die area | at most 6,381,000 um2 | 6,380,676 um2 (2,526 um square) | level and ECO database (goal `die_area_um2`) |
-| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 53.17% (`make utilization`); ECO database 53.53% (sign-off's figure) | level, `make utilization`; ECO database, sign-off |
-| func setup WNS, slow corner | 0 | ECO database +0.565 ns; level +0.586 ns | ECO database and level, sign-off |
-| Hold WNS, both modes, all corners | 0 | ECO database +0.049 ns (shift, fast); level -0.044 ns at one endpoint, fast corner (open) | same |
-| shift setup WNS, slow corner | 0 | ECO database +21.91 ns; level +22.19 ns | same |
+| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 53.17% (`make utilization`, route ECO build); ECO database 53.53% (sign-off's figure) | level, `make utilization`; ECO database, sign-off |
+| func setup WNS, slow corner | 0 | ECO database +0.565 ns; level +0.587 ns | ECO database and level, sign-off |
+| Hold WNS, both modes, all corners | 0 | ECO database +0.049 ns (shift, fast); level +0.057 ns (shift, fast) | same |
+| shift setup WNS, slow corner | 0 | ECO database +21.91 ns; level +19.24 ns | same |
 | Slew, capacitance, fanout | none over | 0, 0 and 0 pins over on both | same |
-| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.217 / 1.408 ns; level 3.200 / 1.405 ns | `make eco-clocks`; level also `make clock-check` |
-| Clock skew, slow / fast | 0.6 ns | ECO database 0.541 / 0.248 ns; level 0.562 / 0.279 ns | same |
+| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.217 / 1.408 ns; level 3.202 / 1.418 ns | `make eco-clocks`; level also `make clock-check` |
+| Clock skew, slow / fast | 0.6 ns | ECO database 0.541 / 0.248 ns; level 0.564 / 0.292 ns | same |
 | Power over the virus window, typical | none | ECO database 98.3 mW; level 98.0 mW | sign-off |
-| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.384% (4.610 mV, VSS); level 0.443% (5.313 mV, VSS) | sign-off |
+| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.384% (4.610 mV, VSS); level 0.443% (5.31 mV, VSS; route ECO build) | sign-off |
 | Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.76 mV, linear from the above); level 0.55% (6.64 mV) | same |
 | ECO goal: worst drop | 4.85 mV (set on the third release build's level: 5.289 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.610 mV | ECO database (goal `ir_drop_mv`) |
 | Static IR drop in each BIST group | 1.6% of 1.2 V | ECO database, VSS: FFT banks 3.04 mV, FIR, window and accumulators 2.96 mV, history 2.46 mV; level worst 7.00 mV (VSS) | `make eco-tests` (its `eco-bist-ir` step); level `make bist-ir` |
@@ -44,18 +44,18 @@ Level and ECO database: the fifth release build's checkout, flow at commit 9f14c
 
 ## Open items
 
-- The level misses hold by 0.044 ns at one endpoint at the fast corner (0.002 ns at the typical corner), in both modes: the FIR's `accumulator_q[21]` to the history macro's `A_DIN[54]` through one `sg13g2_buf_2`, on the final route, where the fix route's func session had read +0.087 ns of hold over the die on its last fresh global route against its 0.08 ns margin. The ECO's sessions repair hold again on their own route and meet it (+0.049 ns on the release database). The miss is new in the fifth build: the third and fourth builds met the level's hold (+0.019 and +0.052 ns) with the same margin, so one attempt is on record. The next step is a wider func hold margin at the macro data inputs in the fix route, whose global route reads those pins' hold about 0.13 ns better than the detailed route does here. The level's setup, electrical and clock skew misses of release 1.0 are closed.
+- The drop ECO has not been built on the level of the route ECO stage: release 1.1 is the fifth build's ECO database, whose start level differs from today's by the route ECO's 2 hold buffers and the 336 nets that it routed again (run record "Route ECO: the level's last hold miss repaired on the routed database"). The level's hold miss of the fifth build (-0.044 ns at the history macro's `A_DIN[54]`) is closed by that stage: the level signs off.
 - The ADC data setup at the pins is 5.37 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
 - `make eco-targets` fails: the worst drop of each rail meets its target, but 6 of the 12 named hot spots stay up to 0.17 mV above the target that the before map gives them (run record "Fifth release build: stronger drivers on long nets"); the ECO's goal, the worst VSS drop at 4.85 mV, is met.
 - The simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's map is `runs/ir_map_release.png` (third release build); the layout picture is the ECO database.
-- `make signoff` has not run from an empty folder in one pass at this commit: the fifth release build reused the third release build's stages up to the fix stage, whose inputs are unchanged, and the level's sign-off inside it was stopped and run again by hand with `--record`.
+- `make signoff` has not run from an empty folder in one pass at this commit: the level's build reused the fifth build's stages up to the fix route's shift session (and the third release build's up to the fix stage), and its sign-off and own checks were run by hand from the same targets, without the ECO.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stage on the routed database, which the final views are taken from), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, and last `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes, the level's sign-off 40 minutes beside the ECO, the ECO 69 minutes from its shift session to its GDS and its sign-off 42.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stages on the routed database: the fix, the clock balance, the fix route in shift and func sessions, and the route ECO, which repairs the last hold misses on the extracted wires and routes only the changed nets and the clock routing rule's nets again; the final views are taken from it), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, and last `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes (the route ECO stage took 9 minutes more in the next build), the level's sign-off 40 minutes beside the ECO, the ECO 69 minutes from its shift session to its GDS and its sign-off 42.
 
 ## Tools
 
