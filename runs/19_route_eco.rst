@@ -41,3 +41,4 @@ What this leaves
 
 - The drop ECO has not been built on this level, so release 1.1 stays the fifth build's ECO database, whose own route repairs hold again. Its start database is the fifth build's level, which differs from this one by the route ECO's 2 buffers and the 336 nets that it routed again.
 - ``make signoff`` has not run from an empty folder in one pass at this commit: this checkout reuses the fifth build's stages up to the fix route's shift session and the third release build's up to the fix stage.
+- ``global_route -end_incremental -congestion_report_file`` in the stage wrote its report to a file with an unprintable one-character name in the working folder, not to the path given, in both builds of the stage. That file lists 33 congestion spots of the incremental route, all on nets under the clock routing rule; the detailed route after it ended with no violation.

@@ -45,6 +45,7 @@ ECO database: the fifth release build's checkout, flow at commit 9f14c91 (run re
 ## Open items
 
 - The drop ECO has not been built on the level of the route ECO stage: release 1.1 is the fifth build's ECO database, whose start level differs from today's by the route ECO's 2 hold buffers and the 336 nets that it routed again (run record "Route ECO: the level's last hold miss repaired on the routed database"). The level's hold miss of the fifth build (-0.044 ns at the history macro's `A_DIN[54]`) is closed by that stage: the level signs off.
+- The route ECO stage leaves a file with an unprintable one-character name in the working folder: `global_route -end_incremental -congestion_report_file` wrote its report there, not to the path given (seen in both builds of the stage). Its content is the incremental route's 33 congestion spots, all on nets under the clock routing rule; the detailed route that follows ended with no violation. The option is still in `flow/route_eco.tcl`; taking it out changes the stage's inputs, so it waits for the next build.
 - The ADC data setup at the pins is 5.37 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
 - `make eco-targets` fails: the worst drop of each rail meets its target, but 6 of the 12 named hot spots stay up to 0.17 mV above the target that the before map gives them (run record "Fifth release build: stronger drivers on long nets"); the ECO's goal, the worst VSS drop at 4.85 mV, is met.
