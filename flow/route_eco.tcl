@@ -126,7 +126,10 @@ foreach net $touched {
   }
 }
 puts "route eco: [llength $touched] nets to route again, $rule_nets of them under the clock routing rule"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_route_eco_repaired.rpt
+# No -congestion_report_file here: given with -end_incremental, OpenROAD wrote the report to a
+# file with an unprintable one-character name in the working folder, not to the path given. The
+# incremental route's overflow stays in this stage's log.
+global_route -end_incremental
 puts "route eco on the repair's global route:"
 report_worst_slack -max
 report_worst_slack -min
