@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# OpenROAD's global router keeps the congestion report's file name as a pointer to the string that
+# the last global_route call was given. In the first builds of this stage that string was gone by
+# the incremental route, which wrote its report to a file with an unprintable one-character name in
+# the working folder. The name is set here from a global variable, which outlives every call below.
+set ::route_eco_incremental_report $build/reports/congestion_route_eco_incremental.rpt
+grt::set_congestion_report_file $::route_eco_incremental_report
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 set added {}
@@ -126,9 +132,7 @@ foreach net $touched {
   }
 }
 puts "route eco: [llength $touched] nets to route again, $rule_nets of them under the clock routing rule"
-# No -congestion_report_file here: given with -end_incremental, OpenROAD wrote the report to a
-# file with an unprintable one-character name in the working folder, not to the path given. The
-# incremental route's overflow stays in this stage's log.
+# No -congestion_report_file here, so that the name set above stays in force.
 global_route -end_incremental
 puts "route eco on the repair's global route:"
 report_worst_slack -max
