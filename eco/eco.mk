@@ -78,10 +78,40 @@ $(ECO_BUILD)/3_shift.odb: $(ECO_BUILD)/stamps/shift
 $(ECO_BUILD)/stamps/func: $(ECO_BUILD)/3_shift.odb eco/hold.tcl $(FLOW_DIR)/route_margin.tcl constraints/func.sdc FORCE
 	$(eco_stamp)
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/func
+# The func session writes its routed views under the ECO's names, and they are kept as 4_func.
+$(ECO_BUILD)/4_func.odb: $(ECO_BUILD)/stamps/func
 	ECO_DIR=$(ECO_BUILD) ECO_MODE=func ECO_INPUT=$(ECO_BUILD)/3_shift.odb BUILD_DIR=$(ECO_BUILD) \
 	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/hold_func.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_func.log; false)
 	grep -E '^eco:|antenna nets' $(ECO_BUILD)/hold_func.log
+	for view in def v spef odb; do mv $(ECO_BUILD)/eco.$$view $(ECO_BUILD)/4_func.$$view; done
+	mv $(ECO_BUILD)/eco_pg.v $(ECO_BUILD)/4_func_pg.v
+
+# ROUTE ECO
+# The flow's route ECO stage, on the func session's routed database and its extraction: a buffer
+# after the driver of each pin over its slew or capacitance limit on the extracted wires, the last
+# func hold misses, and the nets of the clock routing rule routed again. The ECO built on the level
+# of commit e697f21 missed capacitance at one macro output on the func session's detailed route
+# (72.9 fF against 64 fF), where that session's global route had put the net under its margin.
+$(ECO_BUILD)/stamps/route_eco: $(ECO_BUILD)/4_func.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl \
+  $(CORNER_TCL) constraints/func.sdc FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/5_route_eco.odb: $(ECO_BUILD)/stamps/route_eco
+	ECO_INPUT=$(ECO_BUILD)/4_func.odb ECO_SPEF=$(ECO_BUILD)/4_func.spef ECO_OUTPUT=$@ BUILD_DIR=$(ECO_BUILD) \
+	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/route_eco.log $(FLOW_DIR)/route_eco.tcl > /dev/null \
+	  || (tail -20 $(ECO_BUILD)/route_eco.log; rm -f $@; false)
+	grep -q '^route eco: WNS .* after routing' $(ECO_BUILD)/route_eco.log || { rm -f $@; false; }
+	if grep -m5 'STA-1652' $(ECO_BUILD)/route_eco.log; then rm -f $@; false; fi
+	grep '^route eco:' $(ECO_BUILD)/route_eco.log
+
+# VIEWS
+$(ECO_BUILD)/stamps/views: $(ECO_BUILD)/5_route_eco.odb eco/views.tcl eco/kit_resistance.tcl $(FLOW_TCL) FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/views
+	ECO_DIR=$(ECO_BUILD) ECO_INPUT=$(ECO_BUILD)/5_route_eco.odb BUILD_DIR=$(ECO_BUILD) \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/views.log eco/views.tcl > /dev/null || (tail -20 $(ECO_BUILD)/views.log; false)
+	grep -E '^antenna nets|^nets renamed' $(ECO_BUILD)/views.log
 
 $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.spef: $(ECO_BUILD)/eco.odb
 	test -s $@

@@ -192,7 +192,8 @@ $(FLOW_BUILD)/5_6_named.odb: $(FLOW_BUILD)/stamps/route_extract
 	FIX_INPUT=$(FLOW_BUILD)/5_5_fix_route.odb FIX_NAMED=$@ FIX_SPEF=$(FLOW_BUILD)/5_6_named.spef \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_extract.log $(FLOW_DIR)/fix_extract.tcl
 
-$(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+$(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl \
+  $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_7_route_eco.odb: $(FLOW_BUILD)/stamps/route_eco

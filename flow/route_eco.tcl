@@ -62,6 +62,82 @@ foreach inst [$block getInsts] {
 set ::route_eco_incremental_report $build/reports/congestion_route_eco_incremental.rpt
 grt::set_congestion_report_file $::route_eco_incremental_report
 global_route -start_incremental
+
+# ELECTRICAL
+# A pin over its slew or capacitance limit on the extracted wires gets a buffer after the driver of
+# its net, at the driver's pin, which then drives the net's wire and loads. In the drop ECO on the
+# level of commit e697f21, the FIR delay line macro's A_DOUT[0] drove 72.9 fF at the slow corner
+# against its 64 fF limit: the ECO's new route ran its 230 um of Metal5 between two other nets' wires,
+# with 26 fF of coupling to each, where the level's route had 33 fF on the whole net. The ECO's func
+# session had repaired capacitance on a global route, which put that net under its 40% margin.
+# The pad pins that face the board are left out: their load is the board's 10 pF, which sign-off
+# holds to the pads' delay tables.
+set electrical_buffer sg13g2_buf_4
+
+proc odb_iterm {name} {
+  global block
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$iterm eq "NULL"} {
+    stop "no instance pin $name in the database"
+  }
+  return $iterm
+}
+
+# The pins over a limit at either corner, less the pad pins, from OpenSTA's violator report.
+proc electrical_violators {report} {
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pins {}
+  set pads 0
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      stop "unread line in $report: $line"
+    }
+    if {[[[[odb_iterm $name] getInst] getMaster] isPad]} {
+      incr pads
+    } elseif {$name ni $pins} {
+      lappend pins $name
+    }
+  }
+  puts "route eco: [llength $pins] pins over a slew or capacitance limit, $pads pad pin entries left out ($report)"
+  return $pins
+}
+
+set electrical_nets {}
+foreach name [electrical_violators $build/reports/route_eco_electrical.txt] {
+  set net [[odb_iterm $name] getNet]
+  if {$net in $electrical_nets} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    stop "net [$net getName] of pin $name has no instance pin as its only driver"
+  }
+  lappend electrical_nets $net
+  set box [$driver getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  insert_buffer -buffer_cell $electrical_buffer -net [get_nets -of_objects $driver_pin] -location [list $x $y]
+  puts "route eco: buffer after [[$driver getInst] getName]/[[$driver getMTerm] getName] for $name"
+}
+puts "route eco: [llength $electrical_nets] buffers for slew and capacitance"
+
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 set added {}
 set resized {}
@@ -181,6 +257,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route_eco_$corner.spef
 }
 check_annotation $build/reports/route_eco_annotation.txt
+set left [electrical_violators $build/reports/route_eco_electrical_after.txt]
+if {[llength $left] > 0} {
+  stop "[llength $left] pins over a slew or capacitance limit on the extracted wires after routing: $left"
+}
 puts [format "route eco: WNS %.3f ns, hold WNS %.3f ns on the extracted wires after routing" \
   [worst_slack -max] [worst_slack -min]]
 report_tns

@@ -17,7 +17,7 @@ gds = "$gds"
 [frozen]
 start = "$base/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the drop ECO adds supply straps and via stacks, moves clock buffers by a few microns, and on its new route of the whole die resizes cells and adds the buffers that slew, capacitance, fanout and setup need in either mode (eco_setup_*) and the hold buffers of func and shift mode (eco_hold_*), with antenna diodes where the reroute needs them; logic, ports, pins and outline stay"
+reason = "the drop ECO adds supply straps and via stacks, moves clock buffers by a few microns, and on its new route of the whole die resizes cells and adds the buffers that slew, capacitance, fanout and setup need in either mode (eco_setup_*) and the hold buffers of func and shift mode (eco_hold_*), with antenna diodes where the reroute needs them; then the route ECO on its extracted wires adds a buffer after the driver of each pin over its slew or capacitance limit and the hold buffers of the last func misses, and routes those nets and the clock routing rule's nets again; logic, ports, pins and outline stay"
 
 # CORNERS
 [[corner]]
