@@ -72,7 +72,7 @@ global_route -start_incremental
 # session had repaired capacitance on a global route, which put that net under its 40% margin.
 # The pad pins that face the board are left out: their load is the board's 10 pF, which sign-off
 # holds to the pads' delay tables.
-set electrical_buffer sg13g2_buf_4
+set electrical_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc odb_iterm {name} {
   global block
@@ -130,10 +130,19 @@ foreach name [electrical_violators $build/reports/route_eco_electrical.txt] {
   }
   lappend electrical_nets $net
   set box [$driver getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  insert_buffer -buffer_cell $electrical_buffer -net [get_nets -of_objects $driver_pin] -location [list $x $y]
+  # The buffer is made in the database, not by insert_buffer, which crashed in OpenROAD on the drop
+  # ECO's database: in the name maker without -buffer_name (signal 11), and in the detailed
+  # placer's position check with it (signal 8), since this session has no placement grid yet. The
+  # legalization below places the buffer.
+  set count [llength $electrical_nets]
+  set buffer [odb::dbInst_create $block $electrical_master route_eco_drive_$count]
+  set driven [odb::dbNet_create $block route_eco_drive_net_$count]
+  $driver disconnect
+  $driver connect $driven
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   puts "route eco: buffer after [[$driver getInst] getName]/[[$driver getMTerm] getName] for $name"
 }
 puts "route eco: [llength $electrical_nets] buffers for slew and capacitance"
