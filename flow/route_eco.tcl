@@ -63,6 +63,8 @@ set ::route_eco_incremental_report $build/reports/congestion_route_eco_increment
 grt::set_congestion_report_file $::route_eco_incremental_report
 global_route -start_incremental
 
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
 # ELECTRICAL
 # A pin over its slew or capacitance limit on the extracted wires gets a buffer after the driver of
 # its net, at the driver's pin, which then drives the net's wire and loads. In the drop ECO on the
@@ -71,7 +73,9 @@ global_route -start_incremental
 # with 26 fF of coupling to each, where the level's route had 33 fF on the whole net. The ECO's func
 # session had repaired capacitance on a global route, which put that net under its 40% margin.
 # The pad pins that face the board are left out: their load is the board's 10 pF, which sign-off
-# holds to the pads' delay tables.
+# holds to the pads' delay tables. The buffers go in after the hold repair: made in the database
+# before it, they left the parasitics estimator inconsistent, and repair_timing stopped with
+# EST-0104 on the drop ECO's database.
 set electrical_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc odb_iterm {name} {
@@ -147,7 +151,6 @@ foreach name [electrical_violators $build/reports/route_eco_electrical.txt] {
 }
 puts "route eco: [llength $electrical_nets] buffers for slew and capacitance"
 
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
