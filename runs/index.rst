@@ -256,5 +256,35 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 929,161
+   * - :doc:`20_release_1_2`
+     - 0e513ed level of the route ECO build, drop ECO built on it (same checkout)
+     - ECO database, sign-off (``SIGNOFF FAIL``: capacitance at one macro output)
+     - +0.575 / 0
+     - +19.35
+     - +0.053
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 939,260 (rounded)
+   * - :doc:`20_release_1_2`
+     - d3b2b72 ``make signoff`` (same checkout): level
+     - GDS, sign-off (``SIGNOFF PASS``) and own checks (14 of 14)
+     - +0.587 / 0
+     - +19.24
+     - +0.057 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 929,161
+   * - :doc:`20_release_1_2`
+     - d3b2b72 ``make signoff`` (same checkout): ECO with its route ECO stage
+     - ECO database, sign-off (``SIGNOFF PASS``), release bars (``SIGNOFF PASS``), hand-off views and the ECO checks
+     - +0.577 / 0
+     - +19.35
+     - +0.049 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 939,275
 
 The bench runs are recorded in :doc:`bench`.

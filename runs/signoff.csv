@@ -23,17 +23,17 @@ kenema_eco,bench_bist_start_ns,794360
 kenema_eco,bench_frame_cycles,3417
 kenema_eco,bench_virus_end_ns,850590
 kenema_eco,bench_virus_start_ns,684916
-kenema_eco,cell_area_um2,940222
+kenema_eco,cell_area_um2,939275
 kenema_eco,core_area_um2,3.11477e+06
 kenema_eco,die_area_um2,6.38068e+06
 kenema_eco,excepted_endpoints,11744
 kenema_eco,exceptions,24
-kenema_eco,hold_slack_ns,0.048551
+kenema_eco,hold_slack_ns,0.048815
 kenema_eco,max_delays_ns,38.695
 kenema_eco,multicycles,3
 kenema_eco,period_ns,8.695
-kenema_eco,power_mw,98.2834
-kenema_eco,setup_slack_ns,0.564669
+kenema_eco,power_mw,98.2644
+kenema_eco,setup_slack_ns,0.576728
 kenema_eco,synth_cells,55325
 kenema_eco,timed_endpoints,34638
-kenema_eco,wire_length_um,3.59162e+06
+kenema_eco,wire_length_um,3.58634e+06

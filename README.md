@@ -4,59 +4,59 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 ![Routed layout with pads, seal ring and fill](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the drop ECO database `kenema_eco` of the fifth release build (run record "Fifth release build: stronger drivers on long nets"), built at commit 9f14c91, and it is **signed off**: `signoff run signoff/kenema_eco.toml --record` ended in `SIGNOFF PASS` (30 checks passed) and the `--release` run in `SIGNOFF PASS` (31 checks passed). That build's checkout kept the third release build's stages up to the fix stage, whose inputs are unchanged, and rebuilt from the clock balance stage on: the balance, the fix route's shift and func sessions, the final views, the whole drop ECO, both sign-offs, the own checks, `make handoff` and the ECO's checks. Every figure below comes from that checkout unless its row says otherwise. It supersedes release 1.0, the ECO database of the run record "Drop ECO signed off on the third release build's level".
+Release 1.2 is the drop ECO database `kenema_eco` built on the level of the route ECO stage, flow at commit d3b2b72 (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"). One `make signoff RECORD=--record` pass at that commit ended in `SIGNOFF PASS` for both the level (30 checks passed) and the ECO database (30 checks passed), and the ECO database's `--release` run, after it, in `SIGNOFF PASS` (31 checks passed). The checkout kept by their content stamps every stage whose inputs were unchanged: synthesis to the fix stage from the third release build, the clock balance and the fix route's shift session from the fifth, the fix route's func session and the ECO's stages up to its func session from earlier passes of the same checkout. Every figure below comes from that checkout unless its row says otherwise. It supersedes release 1.1, the fifth release build's ECO database, whose start level had missed hold at one endpoint.
 
-- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.565 ns) and hold (+0.049 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.610 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check passes on it: insertion 3.217 ns and skew 0.541 ns at the slow corner, 1.408 / 0.248 ns at the fast corner (`make eco-clocks`). The chain test through all four chains, the four-state simulation and the memory BIST of all nine macros pass on its netlist.
-- Level `kenema`, rebuilt from the fix route with the route ECO stage at commit 13e2c6d (run record "Route ECO: the level's last hold miss repaired on the routed database"): `signoff run signoff/kenema.toml --record` ended in `SIGNOFF PASS` (30 checks passed): func setup +0.587 ns, hold +0.057 ns (shift, fast corner), no slew, capacitance or fanout pin over, and all 14 own checks pass. The fifth build's level, which release 1.1's ECO started from, had ended in `SIGNOFF OPEN` on one hold endpoint (-0.044 ns).
+- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.577 ns) and hold (+0.049 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.616 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check passes on it: insertion 3.203 ns and skew 0.491 ns at the slow corner, 1.421 / 0.261 ns at the fast corner (`make eco-clocks`). The chain test through all four chains, the four-state simulation and the memory BIST of all nine macros pass on its netlist (`make eco-tests`, in the same pass), and `make handoff` built every view from it.
+- Level `kenema`: `SIGNOFF PASS` (30 checks passed): func setup +0.587 ns, hold +0.057 ns (shift, fast corner), no slew, capacitance or fanout pin over. All 14 own checks pass in the same pass (`make own-checks`). A clean clone rebuilt this level from an empty `build/` to a database byte for byte the same (equal MD5 sums), and that clone's level sign-off also ended in `SIGNOFF PASS`.
+- New in this release: the ECO runs the flow's route ECO stage on its routed database. A pin over its slew or capacitance limit on the extracted wires gets a buffer after its driver. The ECO's first build on this level had missed capacitance at one macro output (72.9 fF against 64 fF), on wires that its global route had put under its margin.
 
 What closed the level's setup and the ECO's: the detailed route of a net that crosses a macro tier can come out far longer than the global route that repair reads, and single-strength drivers lose about 4.3 ns per pF of it at the slow corner. Each func round of the fix route and of the ECO now gives every driver of strength 1 or 2 on a path within 1.0 ns of failing, loaded over 40 fF, a stronger cell or a 4x buffer (`flow/route_margin.tcl`). The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
 
 ## Targets and measured results
 
-ECO database: the fifth release build's checkout, flow at commit 9f14c91 (run record "Fifth release build: stronger drivers on long nets"), signed off with `--record` and `--release`. Level: the same checkout at commit 13e2c6d, rebuilt from the fix route with the route ECO stage (run record "Route ECO: the level's last hold miss repaired on the routed database"), signed off with `--record` and an empty pending list.
+Both databases come from one checkout at commit d3b2b72 and one `make signoff RECORD=--record` pass (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"): the level signed off with an empty pending list, and the ECO database with `--record` and `--release`.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Longest frame, workload run | 4,000 core cycles | 3,417 | level and ECO database, sign-off (`bench_frame_cycles`) |
-| Bench runs on the RTL and both netlists | all pass | 17 bench items, 24 gatesim items pass | level and ECO database, sign-off |
-| RTL assertions, every bench run with `--assert` | all pass | 12 of 12 runs; both planted faults fail | level, `make assertions`, `make assertions-case` (in `make own-checks`) |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | level, sign-off |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | level, sign-off |
+| Longest frame, workload run | 4,000 core cycles | 3,417 | d3b2b72, level and ECO database, sign-off (`bench_frame_cycles`) |
+| Bench runs on the RTL and both netlists | all pass | 17 bench items, 24 gatesim items pass | same |
+| RTL assertions, every bench run with `--assert` | all pass | 12 of 12 runs; both planted faults fail | d3b2b72, `make assertions`, `make assertions-case` (in `make own-checks`) |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | d3b2b72, sign-off |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | d3b2b72, sign-off |
 | Logic cells at the chosen N_BANDS | nearest 32,000 over 2 to 4 bands | 55,325 synthesized at 2 bands | level (`synth_cells`) |
 | Die area | at most 6,381,000 um2 | 6,380,676 um2 (2,526 um square) | level and ECO database (goal `die_area_um2`) |
-| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 53.17% (`make utilization`, route ECO build); ECO database 53.53% (sign-off's figure) | level, `make utilization`; ECO database, sign-off |
-| func setup WNS, slow corner | 0 | ECO database +0.565 ns; level +0.587 ns | ECO database and level, sign-off |
+| Utilization | 53% (freeze: cells 910,223 + macros 726,972 um2) | level 53.17% (`make utilization`); ECO database 53.50% (sign-off's figure) | d3b2b72, `make utilization`; ECO database, sign-off |
+| func setup WNS, slow corner | 0 | ECO database +0.577 ns; level +0.587 ns | d3b2b72, sign-off |
 | Hold WNS, both modes, all corners | 0 | ECO database +0.049 ns (shift, fast); level +0.057 ns (shift, fast) | same |
-| shift setup WNS, slow corner | 0 | ECO database +21.91 ns; level +19.24 ns | same |
+| shift setup WNS, slow corner, registers / `scan_out` | 0 | ECO database +21.99 / +19.35 ns; level +22.23 / +19.24 ns | same |
 | Slew, capacitance, fanout | none over | 0, 0 and 0 pins over on both | same |
-| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.217 / 1.408 ns; level 3.202 / 1.418 ns | `make eco-clocks`; level also `make clock-check` |
-| Clock skew, slow / fast | 0.6 ns | ECO database 0.541 / 0.248 ns; level 0.564 / 0.292 ns | same |
-| Power over the virus window, typical | none | ECO database 98.3 mW; level 98.0 mW | sign-off |
-| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.384% (4.610 mV, VSS); level 0.443% (5.31 mV, VSS; route ECO build) | sign-off |
-| Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.76 mV, linear from the above); level 0.55% (6.64 mV) | same |
-| ECO goal: worst drop | 4.85 mV (set on the third release build's level: 5.289 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.610 mV | ECO database (goal `ir_drop_mv`) |
+| Clock insertion delay, slow / fast | 3.5 ns | ECO database 3.203 / 1.421 ns; level 3.202 / 1.418 ns | `make eco-clocks`; level also `make clock-check` |
+| Clock skew, slow / fast | 0.6 ns | ECO database 0.491 / 0.261 ns; level 0.564 / 0.292 ns | same |
+| Power over the virus window, typical | none | ECO database 98.3 mW; level 98.0 mW | d3b2b72, sign-off |
+| Static IR drop at virus power | 1.6% of 1.2 V | ECO database 0.385% (4.616 mV, VSS); level 0.443% (5.31 mV, VSS) | d3b2b72, sign-off |
+| Static IR drop at 1.25 times virus power | 2% | ECO database 0.48% (5.77 mV, linear from the above); level 0.55% (6.64 mV) | same |
+| ECO goal: worst drop | 4.85 mV (set on the third release build's level: 5.289 mV less half of the 0.87 mV in Metal5, vias and rails) | 4.616 mV | d3b2b72, ECO database (goal `ir_drop_mv`) |
 | Static IR drop in each BIST group | 1.6% of 1.2 V | ECO database, VSS: FFT banks 3.04 mV, FIR, window and accumulators 2.96 mV, history 2.46 mV; level worst 7.00 mV (VSS) | `make eco-tests` (its `eco-bist-ir` step); level `make bist-ir` |
-| Routing, antennas | clean | 0 router violations, 0 antenna nets on both | sign-off |
-| DRC (main rules, density), LVS | clean | 0 markers, 27 of 27 LVS items on both | sign-off |
-| Scan shift, BIST, four-state simulations on the final netlist | pass | all three pass on the ECO netlist and on the level's | `make eco-tests` and `make xprop` on the ECO netlist; level `make own-checks` |
+| Routing, antennas | clean | 0 router violations, 0 antenna nets on both | d3b2b72, sign-off |
+| DRC (main rules, density), LVS | clean | 0 markers, 27 of 27 LVS items on both | d3b2b72, sign-off |
+| Scan shift, BIST, four-state simulations on the final netlist | pass | all three pass on the ECO netlist and on the level's | `make eco-tests` on the ECO netlist; level `make own-checks` |
 
 ## Open items
 
-- The drop ECO has not been built on the level of the route ECO stage: release 1.1 is the fifth build's ECO database, whose start level differs from today's by the route ECO's 2 hold buffers and the 336 nets that it routed again (run record "Route ECO: the level's last hold miss repaired on the routed database"). The level's hold miss of the fifth build (-0.044 ns at the history macro's `A_DIN[54]`) is closed by that stage: the level signs off.
-- The route ECO stage leaves a file with an unprintable one-character name in the working folder: `global_route -end_incremental -congestion_report_file` wrote its report there, not to the path given (seen in both builds of the stage). Its content is the incremental route's 33 congestion spots, all on nets under the clock routing rule; the detailed route that follows ended with no violation. The option is still in `flow/route_eco.tcl`; taking it out changes the stage's inputs, so it waits for the next build.
-- The ADC data setup at the pins is 5.37 ns against 6.0 ns on this ECO database (4.54 ns on the second release's): with the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and it lies on the ADC input paths.
+- `make signoff` has not yet ended from an empty folder. A clean clone of e697f21 started it with an empty `build/` and was fast-forwarded to d3b2b72 in the same folder after its fix route (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"); there its level reached a final database byte for byte the same as the release build's, and that level's sign-off ended in `SIGNOFF PASS` with the same figures. Its drop ECO, the ECO's sign-off, the own checks and the ECO's tests had not finished when this release was recorded. The release build's checkout reused earlier passes' stages by their content stamps.
+- The route ECO stage does not stop on markers that its detailed route leaves. On the ECO database it left one Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule; sign-off's routing check, which holds such nets to the LEF's spacing, passed.
+- The ADC data setup at the pins is 5.37 ns against a limit of 6.0 ns on the release 1.2 ECO database (4.54 ns on the second release's). With the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and that delay lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- `make eco-targets` fails: the worst drop of each rail meets its target, but 6 of the 12 named hot spots stay up to 0.17 mV above the target that the before map gives them (run record "Fifth release build: stronger drivers on long nets"); the ECO's goal, the worst VSS drop at 4.85 mV, is met.
-- The simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's map is `runs/ir_map_release.png` (third release build); the layout picture is the ECO database.
-- `make signoff` has not run from an empty folder in one pass at this commit: the level's build reused the fifth build's stages up to the fix route's shift session (and the third release build's up to the fix stage), and its sign-off and own checks were run by hand from the same targets, without the ECO.
+- `make eco-targets` fails. The worst drop of each rail meets its target, but 6 of the 12 named hot spots (VDD-4, VDD-5 and VSS-4 to VSS-7) stay up to 0.17 mV above the targets that the before map gives them. This was so in the release 1.2 build and in the fifth. The ECO's goal, a worst VSS drop of 4.85 mV, is met.
+- The simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's own map is `runs/ir_map_release.png` (`make ir-map`); the layout picture is the ECO database.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stages on the routed database: the fix, the clock balance, the fix route in shift and func sessions, and the route ECO, which repairs the last hold misses on the extracted wires and routes only the changed nets and the clock routing rule's nets again; the final views are taken from it), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, and last `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes (the route ECO stage took 9 minutes more in the next build), the level's sign-off 40 minutes beside the ECO, the ECO 69 minutes from its shift session to its GDS and its sign-off 42.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stages on the routed database: the fix, the clock balance, the fix route in shift and func sessions, and the route ECO, which buffers any pin over its slew or capacitance limit and repairs the last hold misses on the extracted wires, and routes only the changed nets and the clock routing rule's nets again; the final views are taken from it), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database, ending with the same route ECO stage on its routed database, and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, and last `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes, and the route ECO stage takes about 10 minutes more. In the release 1.2 build the ECO took 77 minutes from its shift session to the end of its func session, with other runs beside it, and 15 more for its route ECO, views and GDS. Its sign-off took 39 minutes, with the level's sign-off (45 minutes) beside it. The own checks took 24 minutes and the ECO's checks 13.
 
 ## Tools
 
