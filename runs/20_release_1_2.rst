@@ -31,7 +31,7 @@ The route ECO stage in the drop ECO
 
 - The func session's views are kept as ``4_func``. The new stage writes ``5_route_eco.odb``, and ``eco/views.tcl`` writes ``eco.odb``, the DEF, both netlists and the extracted SPEF from it, with the kit's layer resistances as the func session did. The stamps of the straps, shift and func sessions are unchanged, so those sessions were not run again; their outputs were renamed by hand in the checkout, as the new recipe renames them.
 - The stage gained a step for pins over their slew or capacitance limit on the extracted wires. It reads OpenSTA's violator report, leaves out the pad pins that face the board, puts a 4x buffer after the driver of each remaining net at the driver's pin, and routes the changed nets again. After its own extraction it stops if any pin is still over.
-- On the level's database the step found no pin over (28 pad pin entries left out) at each of the three commits, and the stage's database stayed the same. On the ECO's func session it found the one pin above, ``A_DOUT[0]``, which shows the step catching a real miss.
+- On the level's database the step found no pin over (28 pad pin entries left out) at each of the three commits, and the stage's database stayed the same. On the ECO's func session it found the one pin above, ``A_DOUT[0]``, which shows the step catching a real miss. The stop after routing reads the same report, but it has not yet been run on a database that still has a pin over its limit.
 
 Two versions failed in OpenROAD before the third ran through:
 
