@@ -90,11 +90,11 @@ The rest of the same ``make signoff`` pass, and the release steps run by hand in
 Clean checkout
 --------------
 
-A clean clone of e697f21, with an empty ``build/``, started ``make signoff RECORD=--record`` at 18:34 UTC beside this build. It ran at a lower priority. When its fix route's func session ended (21:37 UTC), that make was stopped, the clone was fast-forwarded to d3b2b72, and ``make signoff RECORD=--record`` was started again in the same folder. The stages already built were kept by their stamps, since none of their inputs had changed. That clone's fix route ended byte for byte the same as the release build's, and so did its route ECO and final database (``c1ec0d29...``). Its level sign-off, from ``make signoff`` (started after its GDS, about 21:52 UTC, ended 22:38 UTC), ended in **SIGNOFF PASS** (30 checks passed), with the same figures as above. So the level, from synthesis to its sign-off, has now been built from an empty folder at this commit. The clone's drop ECO was in its func session when this record was written; its ECO sign-off, own checks and ECO checks had not run.
+A clean clone of e697f21, with an empty ``build/``, started ``make signoff RECORD=--record`` at 18:34 UTC beside this build. It ran at a lower priority. When its fix route's func session ended (21:37 UTC), that make was stopped, the clone was fast-forwarded to d3b2b72, and ``make signoff RECORD=--record`` was started again in the same folder. The stages already built were kept by their stamps, since none of their inputs had changed. That clone's fix route ended byte for byte the same as the release build's, and so did its route ECO and final database (``c1ec0d29...``). Its level sign-off, from ``make signoff`` (started after its GDS, about 21:52 UTC, ended 22:38 UTC), ended in **SIGNOFF PASS** (30 checks passed), with the same figures as above. So the level, from synthesis to its sign-off, has now been built from an empty folder at this commit. The clone's drop ECO then came out byte for byte the same as the release build's through its shift session, its func session (23:18 UTC) and its route ECO stage (23:28 UTC, ``87dd8114...``). Its ECO views, GDS, ECO sign-off, own checks and ECO checks had not run when this record was written.
 
 What this leaves
 ----------------
 
 - The route ECO stage does not stop on markers that the detailed route leaves. On the ECO it left one, a spacing under the clock routing rule, which sign-off's routing check, held to the LEF's spacing, passed.
-- ``make signoff`` has not yet ended from an empty folder: the clean clone above had built and signed off the level, and its ECO was still running.
+- ``make signoff`` has not yet ended from an empty folder. The clean clone above had built and signed off the level, and had built the ECO through its route ECO stage, each byte for byte the same as this build. Its ECO sign-off, own checks and ECO checks remain.
 - ``make eco-targets`` fails on 6 of 12 named hot spots, by up to 0.17 mV; the drop goal is met.

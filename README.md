@@ -45,7 +45,7 @@ Both databases come from one checkout at commit d3b2b72 and one `make signoff RE
 
 ## Open items
 
-- `make signoff` has not yet ended from an empty folder. A clean clone of e697f21 started it with an empty `build/` and was fast-forwarded to d3b2b72 in the same folder after its fix route (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"); there its level reached a final database byte for byte the same as the release build's, and that level's sign-off ended in `SIGNOFF PASS` with the same figures. Its drop ECO, the ECO's sign-off, the own checks and the ECO's tests had not finished when this release was recorded. The release build's checkout reused earlier passes' stages by their content stamps.
+- `make signoff` has not yet ended from an empty folder. A clean clone of e697f21 started it with an empty `build/` and was fast-forwarded to d3b2b72 in the same folder after its fix route (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"); there its level reached a final database byte for byte the same as the release build's, and that level's sign-off ended in `SIGNOFF PASS` with the same figures. Its drop ECO then matched the release build's byte for byte through its route ECO stage. The ECO's views, its sign-off, the own checks and the ECO's tests had not run when this release was recorded. The release build's checkout reused earlier passes' stages by their content stamps.
 - The route ECO stage does not stop on markers that its detailed route leaves. On the ECO database it left one Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule; sign-off's routing check, which holds such nets to the LEF's spacing, passed.
 - The ADC data setup at the pins is 5.37 ns against a limit of 6.0 ns on the release 1.2 ECO database (4.54 ns on the second release's). With the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and that delay lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
