@@ -11,7 +11,7 @@ ECO_SIGNOFF_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BUILD)/eco.odb -D gds=$(ECO
 BEFORE_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BASE)/final.odb -D gds=$(ECO_BASE)/final.gds
 
 .PHONY: eco eco-before eco-signoff eco-map eco-levels eco-targets eco-clocks eco-bist-ir eco-virus eco-scan eco-cases eco-tests \
-  eco-straps-case
+  eco-straps-case eco-electrical-case
 
 eco: $(ECO_BUILD)/eco.gds
 
@@ -92,7 +92,7 @@ $(ECO_BUILD)/4_func.odb: $(ECO_BUILD)/stamps/func
 # func hold misses, and the nets of the clock routing rule routed again. The ECO built on the level
 # of commit e697f21 missed capacitance at one macro output on the func session's detailed route
 # (72.9 fF against 64 fF), where that session's global route had put the net under its margin.
-$(ECO_BUILD)/stamps/route_eco: $(ECO_BUILD)/4_func.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl \
+$(ECO_BUILD)/stamps/route_eco: $(ECO_BUILD)/4_func.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl $(FLOW_DIR)/electrical.tcl \
   $(CORNER_TCL) constraints/func.sdc FORCE
 	$(eco_stamp)
 
@@ -191,10 +191,25 @@ eco-scan: $(ECO_BUILD)/eco.odb
 # The base configuration averages power over the whole workload run, which is no virus.
 eco-cases: eco-virus
 	@mkdir -p $(ECO_BUILD)/cases
+	$(MAKE) --no-print-directory eco-electrical-case
 	! python3 scripts/virus.py --config tests/cases/virus_whole_run.toml --out $(ECO_BUILD)/virus --reuse \
 	  > $(ECO_BUILD)/cases/virus_whole_run.log 2>&1
 	grep "is not the virus power" $(ECO_BUILD)/cases/virus_whole_run.log
 	$(MAKE) --no-print-directory eco-straps-case
+
+# The route ECO stage's stop on slew and capacitance must fail on the ECO's func session, before the
+# stage: its FIR delay line macro's A_DOUT[0] drove 72.9 fF against 64 fF in the release 1.2 build.
+# The same stop must pass on the stage's own result and extraction.
+ELECTRICAL_CASE = CASE_INPUT=$(1) CASE_SPEF=$(2) CASE_REPORT=$(ECO_BUILD)/cases/$(3).txt BUILD_DIR=$(ECO_BUILD)/cases \
+  $(ECO_OPENROAD) -log $(ECO_BUILD)/cases/$(3).log $(FLOW_DIR)/electrical_case.tcl > /dev/null
+
+eco-electrical-case: $(ECO_BUILD)/5_route_eco.odb
+	@mkdir -p $(ECO_BUILD)/cases
+	! $(call ELECTRICAL_CASE,$(ECO_BUILD)/4_func.odb,$(ECO_BUILD)/4_func.spef,electrical_func)
+	grep '^FAIL 1 pins over a slew or capacitance limit .*u_fir_line.u_macro/A_DOUT\[0\]$$' \
+	  $(ECO_BUILD)/cases/electrical_func.log
+	$(call ELECTRICAL_CASE,$(ECO_BUILD)/5_route_eco.odb,$(ECO_BUILD)/route_eco.spef,electrical_route_eco)
+	grep '^PASS no pin over' $(ECO_BUILD)/cases/electrical_route_eco.log
 
 # A grid whose stack has a Via1 cut narrower than the kit's must stop the straps before any is drawn.
 eco-straps-case:

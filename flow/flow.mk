@@ -192,7 +192,7 @@ $(FLOW_BUILD)/5_6_named.odb: $(FLOW_BUILD)/stamps/route_extract
 	FIX_INPUT=$(FLOW_BUILD)/5_5_fix_route.odb FIX_NAMED=$@ FIX_SPEF=$(FLOW_BUILD)/5_6_named.spef \
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_extract.log $(FLOW_DIR)/fix_extract.tcl
 
-$(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl \
+$(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl $(FLOW_DIR)/electrical.tcl \
   $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 

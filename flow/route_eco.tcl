@@ -72,50 +72,11 @@ repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 # against its 64 fF limit: the ECO's new route ran its 230 um of Metal5 between two other nets' wires,
 # with 26 fF of coupling to each, where the level's route had 33 fF on the whole net. The ECO's func
 # session had repaired capacitance on a global route, which put that net under its 40% margin.
-# The pad pins that face the board are left out: their load is the board's 10 pF, which sign-off
-# holds to the pads' delay tables. The buffers go in after the hold repair: made in the database
-# before it, they left the parasitics estimator inconsistent, and repair_timing stopped with
-# EST-0104 on the drop ECO's database.
+# The pad pins that face the board are left out (flow/electrical.tcl). The buffers go in after the
+# hold repair: made in the database before it, they left the parasitics estimator inconsistent, and
+# repair_timing stopped with EST-0104 on the drop ECO's database.
 set electrical_master [[ord::get_db] findMaster sg13g2_buf_4]
-
-proc odb_iterm {name} {
-  global block
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$iterm eq "NULL"} {
-    stop "no instance pin $name in the database"
-  }
-  return $iterm
-}
-
-# The pins over a limit at either corner, less the pad pins, from OpenSTA's violator report.
-proc electrical_violators {report} {
-  sta::redirect_file_begin $report
-  report_check_types -max_slew -max_capacitance -violators
-  sta::redirect_file_end
-  set stream [open $report]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set pins {}
-  set pads 0
-  foreach line $lines {
-    if {![string match "*VIOLATED*" $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> name]} {
-      stop "unread line in $report: $line"
-    }
-    if {[[[[odb_iterm $name] getInst] getMaster] isPad]} {
-      incr pads
-    } elseif {$name ni $pins} {
-      lappend pins $name
-    }
-  }
-  puts "route eco: [llength $pins] pins over a slew or capacitance limit, $pads pad pin entries left out ($report)"
-  return $pins
-}
+source $::env(FLOW_DIR)/electrical.tcl
 
 set electrical_nets {}
 foreach name [electrical_violators $build/reports/route_eco_electrical.txt] {
@@ -269,10 +230,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route_eco_$corner.spef
 }
 check_annotation $build/reports/route_eco_annotation.txt
-set left [electrical_violators $build/reports/route_eco_electrical_after.txt]
-if {[llength $left] > 0} {
-  stop "[llength $left] pins over a slew or capacitance limit on the extracted wires after routing: $left"
-}
+electrical_stop $build/reports/route_eco_electrical_after.txt "after routing"
 puts [format "route eco: WNS %.3f ns, hold WNS %.3f ns on the extracted wires after routing" \
   [worst_slack -max] [worst_slack -min]]
 report_tns
