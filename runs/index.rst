@@ -286,5 +286,25 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 939,275
+   * - :doc:`21_clean_checkout`
+     - d2d49d1 ``make signoff`` in a clone that started with an empty ``build/`` (four passes): level
+     - GDS, sign-off (``SIGNOFF PASS``) and own checks (14 of 14)
+     - +0.587 / 0
+     - +19.24
+     - +0.057 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 929,161
+   * - :doc:`21_clean_checkout`
+     - d2d49d1 ``make signoff`` in the same clone: ECO with its route ECO stage
+     - ECO database, sign-off (``SIGNOFF PASS``) and the ECO checks
+     - +0.577 / 0
+     - +19.35
+     - +0.049 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 939,275
 
 The bench runs are recorded in :doc:`bench`.

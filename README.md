@@ -6,10 +6,10 @@ Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, b
 
 ## Release 1.2
 
-Release 1.2 is the drop ECO database `kenema_eco` built on the level of the route ECO stage, flow at commit d3b2b72 (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"). One `make signoff RECORD=--record` pass at that commit ended in `SIGNOFF PASS` for both the level (30 checks passed) and the ECO database (30 checks passed), and the ECO database's `--release` run, after it, in `SIGNOFF PASS` (31 checks passed). The checkout kept by their content stamps every stage whose inputs were unchanged: synthesis to the fix stage from the third release build, the clock balance and the fix route's shift session from the fifth, the fix route's func session and the ECO's stages up to its func session from earlier passes of the same checkout. Every figure below comes from that checkout unless its row says otherwise. It supersedes release 1.1, the fifth release build's ECO database, whose start level had missed hold at one endpoint.
+Release 1.2 is the drop ECO database `kenema_eco` built on the level of the route ECO stage, flow at commit d3b2b72 (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"). One `make signoff RECORD=--record` pass at that commit ended in `SIGNOFF PASS` for both the level (30 checks passed) and the ECO database (30 checks passed), and the ECO database's `--release` run, after it, in `SIGNOFF PASS` (31 checks passed). The checkout kept by their content stamps every stage whose inputs were unchanged: synthesis to the fix stage from the third release build, the clock balance and the fix route's shift session from the fifth, the fix route's func session and the ECO's stages up to its func session from earlier passes of the same checkout. Every figure below comes from that checkout unless its row says otherwise. Commit d2d49d1 changes only how the route ECO stage's slew and capacitance stop is laid out and tested, and the databases that it builds are the same. It supersedes release 1.1, the fifth release build's ECO database, whose start level had missed hold at one endpoint.
 
 - Drop ECO `kenema_eco`, the database that is handed off: setup (+0.577 ns) and hold (+0.049 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.616 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check passes on it: insertion 3.203 ns and skew 0.491 ns at the slow corner, 1.421 / 0.261 ns at the fast corner (`make eco-clocks`). The chain test through all four chains, the four-state simulation and the memory BIST of all nine macros pass on its netlist (`make eco-tests`, in the same pass), and `make handoff` built every view from it.
-- Level `kenema`: `SIGNOFF PASS` (30 checks passed): func setup +0.587 ns, hold +0.057 ns (shift, fast corner), no slew, capacitance or fanout pin over. All 14 own checks pass in the same pass (`make own-checks`). A clean clone rebuilt this level from an empty `build/` to a database byte for byte the same (equal MD5 sums), and that clone's level sign-off also ended in `SIGNOFF PASS`.
+- Level `kenema`: `SIGNOFF PASS` (30 checks passed): func setup +0.587 ns, hold +0.057 ns (shift, fast corner), no slew, capacitance or fanout pin over. All 14 own checks pass in the same pass (`make own-checks`). A clone that started from an empty `build/` ran `make signoff RECORD=--record` to its end at d2d49d1 (run record "Clean checkout: make signoff from an empty build folder"): both sign-off runs ended in `SIGNOFF PASS` with the same figures, all 14 own checks and the ECO's checks passed, and both databases came out byte for byte the same as this build's (equal MD5 sums; the GDS streams equal but for their dates).
 - New in this release: the ECO runs the flow's route ECO stage on its routed database. A pin over its slew or capacitance limit on the extracted wires gets a buffer after its driver. The ECO's first build on this level had missed capacitance at one macro output (72.9 fF against 64 fF), on wires that its global route had put under its margin.
 
 What closed the level's setup and the ECO's: the detailed route of a net that crosses a macro tier can come out far longer than the global route that repair reads, and single-strength drivers lose about 4.3 ns per pF of it at the slow corner. Each func round of the fix route and of the ECO now gives every driver of strength 1 or 2 on a path within 1.0 ns of failing, loaded over 40 fF, a stronger cell or a 4x buffer (`flow/route_margin.tcl`). The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
@@ -45,7 +45,7 @@ Both databases come from one checkout at commit d3b2b72 and one `make signoff RE
 
 ## Open items
 
-- `make signoff` has not yet ended from an empty folder. A clean clone of e697f21 started it with an empty `build/` and was fast-forwarded to d3b2b72 in the same folder after its fix route (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"); there its level reached a final database byte for byte the same as the release build's, and that level's sign-off ended in `SIGNOFF PASS` with the same figures. Its drop ECO then matched the release build's byte for byte through its route ECO stage. The ECO's views, its sign-off, the own checks and the ECO's tests had not run when this release was recorded. The release build's checkout reused earlier passes' stages by their content stamps.
+- `make signoff` from an empty folder ended in `SIGNOFF PASS` with every own check passing, but over four passes at four commits (e697f21, d3b2b72, fe1ca55, d2d49d1) in one clone, each resuming from the stages that the one before had built; it has not run from empty to end in one pass at one commit. The last pass, at d2d49d1, rebuilt the stages that the later commits changed (both route ECO stages) and ran both sign-offs and all checks (run record "Clean checkout: make signoff from an empty build folder").
 - The route ECO stage does not stop on markers that its detailed route leaves. On the ECO database it left one Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule; sign-off's routing check, which holds such nets to the LEF's spacing, passed.
 - The ADC data setup at the pins is 5.37 ns against a limit of 6.0 ns on the release 1.2 ECO database (4.54 ns on the second release's). With the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and that delay lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
