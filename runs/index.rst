@@ -306,5 +306,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 939,275
+   * - :doc:`22_power_breakdown`
+     - bf63d2f power tables of the release 1.2 build (clean checkout of d2d49d1, ``make signoff`` pass): ECO and level
+     - power by group, unit and clock level from both sign-off runs (no new build)
+     - +0.577 / 0
+     - +19.35
+     - +0.049 (shift, fast)
+     - 0
+     - 0
+     - 55,325 synthesized (2 bands)
+     - 939,275
 
 The bench runs are recorded in :doc:`bench`.
