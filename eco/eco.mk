@@ -11,12 +11,12 @@ ECO_SIGNOFF_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BUILD)/eco.odb -D gds=$(ECO
 BEFORE_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BASE)/final.odb -D gds=$(ECO_BASE)/final.gds
 
 .PHONY: eco eco-before eco-signoff eco-map eco-levels eco-targets eco-clocks eco-bist-ir eco-virus eco-scan eco-cases eco-tests \
-  eco-straps-case eco-electrical-case
+  eco-straps-case eco-electrical-case eco-marker-case
 
 eco: $(ECO_BUILD)/eco.gds
 
 # A step reruns only when the content of its inputs changes, as in the flow. The start database is
-# measured again only when the base database or the configuration's power table changes.
+# measured again only when the base database or a table that its run reads changes.
 define eco_stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -24,13 +24,18 @@ define eco_stamp
 endef
 
 # BEFORE
-# Power and drop of the start database at virus power, with the ECO's own configuration.
-$(ECO_BUILD)/stamps/power: $(ECO_CONFIG) FORCE
+# Power and drop of the start database at virus power, with the ECO's own configuration. No other
+# stage reads the configuration. Its stamp takes the parsed tables of the configuration and the
+# limits file less those that a power and drop run does not read, so that a comment, a goal or an
+# exception of another check starts no rebuild.
+BEFORE_UNREAD := goal frozen crossing inserted decks patience timing.macro_pin
+
+$(ECO_BUILD)/stamps/before_config: $(ECO_CONFIG) FORCE
 	@mkdir -p $(dir $@)
-	@sed -n '/^\[power\]/,/^\[\[/p' $(ECO_CONFIG) > $@.table
+	@python3 eco/config_tables.py $(ECO_CONFIG) --leave-out $(BEFORE_UNREAD) > $@.table || { cat $@.table; rm -f $@.table; false; }
 	@if cmp -s $@.table $@; then rm $@.table; else mv $@.table $@; fi
 
-$(ECO_BUILD)/stamps/before: $(ECO_BASE)/final.odb $(ECO_BUILD)/stamps/power FORCE
+$(ECO_BUILD)/stamps/before: $(ECO_BASE)/final.odb $(ECO_BUILD)/stamps/before_config FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/before/ir/VSS.voltage.csv: $(ECO_BUILD)/stamps/before
@@ -93,7 +98,7 @@ $(ECO_BUILD)/4_func.odb: $(ECO_BUILD)/stamps/func
 # of commit e697f21 missed capacitance at one macro output on the func session's detailed route
 # (72.9 fF against 64 fF), where that session's global route had put the net under its margin.
 $(ECO_BUILD)/stamps/route_eco: $(ECO_BUILD)/4_func.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl $(FLOW_DIR)/electrical.tcl \
-  $(CORNER_TCL) constraints/func.sdc FORCE
+  $(FLOW_DIR)/markers.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/5_route_eco.odb: $(ECO_BUILD)/stamps/route_eco
@@ -135,17 +140,20 @@ eco-map: $(ECO_BUILD)/before/ir/VSS.voltage.csv
 	QT_QPA_PLATFORM=offscreen timeout 600 klayout -z -rd before=$(ECO_BUILD)/before -rd after=$(ECO_BUILD)/signoff \
 	  -rd image=$(ECO_BUILD)/ir_eco.png -r eco/ir_compare.py
 
-eco-levels:
-	@mkdir -p $(ECO_BUILD)/levels
-	@for stage in before signoff; do \
-	  database=$$( [ $$stage = before ] && echo $(ECO_BASE)/final.odb || echo $(ECO_BUILD)/eco.odb ); \
-	  IR_DATABASE=$$database IR_POWER=$(ECO_BUILD)/$$stage/power/instances.tsv IR_CONFIG=$(ECO_CONFIG) \
-	    IR_REPORT=$(ECO_BUILD)/levels/$$stage.txt $(ECO_OPENROAD) -log $(ECO_BUILD)/levels/$$stage.log \
-	    eco/ir_levels.tcl > /dev/null || { grep FAIL $(ECO_BUILD)/levels/$$stage.log; exit 1; }; \
-	  cat $(ECO_BUILD)/levels/$$stage.txt; \
-	done
+# The drop split by level of the grid, before and after the ECO. The split before gives the hot spot
+# targets their share in Metal5, the via stacks and the rails, so it is remade with the before run.
+IR_LEVELS = IR_DATABASE=$(1) IR_POWER=$(2)/power/instances.tsv IR_CONFIG=$(ECO_CONFIG) IR_REPORT=$(3) \
+  $(ECO_OPENROAD) -log $(basename $(3)).log eco/ir_levels.tcl > /dev/null || { grep FAIL $(basename $(3)).log; rm -f $(3); false; }
 
-eco-targets:
+$(ECO_BUILD)/levels/before.txt: $(ECO_BUILD)/before/ir/VSS.voltage.csv eco/ir_levels.tcl eco/kit_resistance.tcl
+	@mkdir -p $(dir $@)
+	$(call IR_LEVELS,$(ECO_BASE)/final.odb,$(ECO_BUILD)/before,$@)
+
+eco-levels: $(ECO_BUILD)/levels/before.txt
+	$(call IR_LEVELS,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/signoff,$(ECO_BUILD)/levels/signoff.txt)
+	@cat $< $(ECO_BUILD)/levels/signoff.txt
+
+eco-targets: $(ECO_BUILD)/hot_spots.tsv $(ECO_BUILD)/levels/before.txt
 	python3 eco/ir_targets.py --spots $(ECO_BUILD)/hot_spots.tsv --levels $(ECO_BUILD)/levels/before.txt \
 	  --after $(ECO_BUILD)/signoff
 
@@ -191,6 +199,7 @@ eco-scan: $(ECO_BUILD)/eco.odb
 # The base configuration averages power over the whole workload run, which is no virus.
 eco-cases: eco-virus
 	@mkdir -p $(ECO_BUILD)/cases
+	$(MAKE) --no-print-directory eco-marker-case
 	$(MAKE) --no-print-directory eco-electrical-case
 	! python3 scripts/virus.py --config tests/cases/virus_whole_run.toml --out $(ECO_BUILD)/virus --reuse \
 	  > $(ECO_BUILD)/cases/virus_whole_run.log 2>&1
@@ -210,6 +219,21 @@ eco-electrical-case: $(ECO_BUILD)/5_route_eco.odb
 	  $(ECO_BUILD)/cases/electrical_func.log
 	$(call ELECTRICAL_CASE,$(ECO_BUILD)/5_route_eco.odb,$(ECO_BUILD)/route_eco.spef,electrical_route_eco)
 	grep '^PASS no pin over' $(ECO_BUILD)/cases/electrical_route_eco.log
+
+# The route ECO stage's stop on router markers must fail on the ECO's own stage report, in which the
+# release 1.2 build left one Metal4 spacing marker on clock_htree_2_0_net beside the history macro,
+# and pass on the level's, which has none. The reports are read, not the databases: the stage stops
+# on a marker before it writes its database, and the router's own check run afresh on a routed
+# database can add false markers at its tile edges.
+MARKER_CASE = CASE_REPORT=$(1) $(ECO_OPENROAD) -log $(ECO_BUILD)/cases/$(2).log $(FLOW_DIR)/marker_case.tcl > /dev/null
+
+eco-marker-case:
+	@mkdir -p $(ECO_BUILD)/cases
+	! $(call MARKER_CASE,$(ECO_BUILD)/reports/route_eco_drc.rpt,markers_eco)
+	grep '^route eco: marker Metal4 Metal Spacing .*net:clock_htree_2_0_net' $(ECO_BUILD)/cases/markers_eco.log
+	grep '^FAIL 1 router markers in route_eco_drc.rpt$$' $(ECO_BUILD)/cases/markers_eco.log
+	$(call MARKER_CASE,$(FLOW_BUILD)/reports/route_eco_drc.rpt,markers_level)
+	grep '^PASS no router marker' $(ECO_BUILD)/cases/markers_level.log
 
 # A grid whose stack has a Via1 cut narrower than the kit's must stop the straps before any is drawn.
 eco-straps-case:

@@ -193,12 +193,12 @@ $(FLOW_BUILD)/5_6_named.odb: $(FLOW_BUILD)/stamps/route_extract
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_extract.log $(FLOW_DIR)/fix_extract.tcl
 
 $(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl $(FLOW_DIR)/electrical.tcl \
-  $(CORNER_TCL) constraints/func.sdc FORCE
+  $(FLOW_DIR)/markers.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_7_route_eco.odb: $(FLOW_BUILD)/stamps/route_eco
 	ECO_INPUT=$(FLOW_BUILD)/5_6_named.odb ECO_SPEF=$(FLOW_BUILD)/5_6_named.spef ECO_OUTPUT=$@ \
-	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_7_route_eco.log $(FLOW_DIR)/route_eco.tcl
+	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_7_route_eco.log $(FLOW_DIR)/route_eco.tcl || { rm -f $@; false; }
 	grep -q '^route eco: WNS .* after routing' $(FLOW_BUILD)/logs/5_7_route_eco.log || { rm -f $@; false; }
 	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_7_route_eco.log; then rm -f $@; false; fi
 

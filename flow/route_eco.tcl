@@ -188,9 +188,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # DETAILED ROUTE
+# Every detailed route below writes the marker report again, so the last one is read by the stop
+# after the antenna rounds. The report of an earlier run of the stage is removed first.
+set marker_report $build/reports/route_eco_drc.rpt
+file delete $marker_report
 proc route_details {} {
-  global build
-  detailed_route -output_drc $build/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  global marker_report
+  detailed_route -output_drc $marker_report -droute_end_iter 64 -verbose 1
 }
 route_details
 
@@ -213,6 +217,13 @@ while {[check_antennas -report_file $build/reports/route_eco_antenna.rpt] > 0 &&
   route_details
   incr antenna_rounds
 }
+
+# ROUTER MARKERS
+# The stage stops on any marker that the detailed route leaves, also on one that sign-off's routing
+# check passes: that check holds a net under the clock routing rule to the LEF's spacing, not to the
+# rule's 0.42 um.
+source $::env(FLOW_DIR)/markers.tcl
+marker_stop $marker_report "after the detailed route"
 
 # FILL CELLS
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

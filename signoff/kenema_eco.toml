@@ -56,21 +56,16 @@ sources.VDD = [["TopMetal2", 525.00, 350.50], ["TopMetal2", 1919.00, 350.50], ["
 sources.VSS = [["TopMetal2", 607.00, 320.00], ["TopMetal2", 2001.00, 320.00], ["TopMetal2", 2206.00, 1181.00], ["TopMetal2", 1440.00, 2206.00], ["TopMetal2", 1911.00, 2206.00], ["TopMetal2", 320.00, 980.00]]
 
 # GOALS
-# Before the ECO the closed database draws 96.0 mW over the virus window and drops 5.39 mV on VSS
-# (4.21 mV on VDD). On the first routed database 0.87 mV of the VSS drop lay in Metal5, the via
-# stacks and the rails, the part that the ECO doubles over each hot spot. The target takes half of
-# that off the worst drop: 5.39 - 0.44 = 4.95 mV. The power bound holds the window to the virus: the
-# whole workload run averages about 74 mW.
+# The drop goal is the worst VSS drop of the level's before run less half of the 0.87 mV that the
+# first routed database dropped in Metal5, the via stacks and the rails, the part that the ECO
+# doubles over each hot spot. The before run of the release 1.2 level (commit d3b2b72) drops
+# 5.314 mV on VSS (4.181 mV on VDD) at 98.0 mW, which gives 5.314 - 0.44 = 4.87 mV, and the goal
+# stays at the 4.85 mV that the same rule gave on an earlier level, since a goal is not relaxed.
 [[goal]]
-# The figures above are those of the level of commit 086f6cb. The level of commit 7e14d1d, built
-# from a clean checkout, drops 5.286 mV on VSS (4.15 mV on VDD) at 97.4 mW in the ECO's before run,
-# so the same rule gives 5.286 - 0.44 = 4.85 mV. The comment above stays as it was, since the ECO's
-# stamp reads that table. The level of commit d8e3ff8 (final route of c2d7f14), built from a clean
-# checkout, drops 5.289 mV on VSS (4.159 mV on VDD) at 97.5 mW in the ECO's before run, and the rule
-# gives 5.289 - 0.44 = 4.85 mV again.
 figure = "ir_drop_mv"
 max = 4.85
 
+# The power bound holds the window to the virus, since the whole workload run averages about 74 mW.
 [[goal]]
 figure = "power_mw"
 min = 85.0

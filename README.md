@@ -46,7 +46,7 @@ Both databases come from one checkout at commit d3b2b72 and one `make signoff RE
 ## Open items
 
 - `make signoff` from an empty folder ended in `SIGNOFF PASS` with every own check passing, but over four passes at four commits (e697f21, d3b2b72, fe1ca55, d2d49d1) in one clone, each resuming from the stages that the one before had built; it has not run from empty to end in one pass at one commit. The last pass, at d2d49d1, rebuilt the stages that the later commits changed (both route ECO stages) and ran both sign-offs and all checks (run record "Clean checkout: make signoff from an empty build folder").
-- The route ECO stage does not stop on markers that its detailed route leaves. On the ECO database it left one Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule; sign-off's routing check, which holds such nets to the LEF's spacing, passed.
+- The route ECO stage now stops on any marker that its detailed route leaves, so the drop ECO no longer builds past that stage on this level. On the release 1.2 ECO it leaves one Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule, which sign-off's routing check, holding such nets to the LEF's spacing, passed (run record "Route ECO: stop on router markers, ECO stamps, hot-spot targets in sign-off").
 - The ADC data setup at the pins is 5.37 ns against a limit of 6.0 ns on the release 1.2 ECO database (4.54 ns on the second release's). With the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and that delay lies on the ADC input paths.
 - One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
 - `make eco-targets` fails. The worst drop of each rail meets its target, but 6 of the 12 named hot spots (VDD-4, VDD-5 and VSS-4 to VSS-7) stay up to 0.17 mV above the targets that the before map gives them. This was so in the release 1.2 build and in the fifth. The ECO's goal, a worst VSS drop of 4.85 mV, is met.
@@ -56,7 +56,7 @@ Both databases come from one checkout at commit d3b2b72 and one `make signoff RE
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stages on the routed database: the fix, the clock balance, the fix route in shift and func sessions, and the route ECO, which buffers any pin over its slew or capacitance limit and repairs the last hold misses on the extracted wires, and routes only the changed nets and the clock routing rule's nets again; the final views are taken from it), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database, ending with the same route ECO stage on its routed database, and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, and last `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes, and the route ECO stage takes about 10 minutes more. In the release 1.2 build the ECO took 77 minutes from its shift session to the end of its func session, with other runs beside it, and 15 more for its route ECO, views and GDS. Its sign-off took 39 minutes, with the level's sign-off (45 minutes) beside it. The own checks took 24 minutes and the ECO's checks 13.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stages on the routed database: the fix, the clock balance, the fix route in shift and func sessions, and the route ECO, which buffers any pin over its slew or capacitance limit and repairs the last hold misses on the extracted wires, and routes only the changed nets and the clock routing rule's nets again; the final views are taken from it), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database, ending with the same route ECO stage on its routed database, and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist) and last `make eco-targets` (the drop of each hot spot against its target from the before map). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes, and the route ECO stage takes about 10 minutes more. In the release 1.2 build the ECO took 77 minutes from its shift session to the end of its func session, with other runs beside it, and 15 more for its route ECO, views and GDS. Its sign-off took 39 minutes, with the level's sign-off (45 minutes) beside it. The own checks took 24 minutes and the ECO's checks 13.
 
 ## Tools
 
