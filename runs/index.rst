@@ -306,5 +306,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 939,275
+   * - :doc:`24_route_eco_markers`
+     - 8c8c145 ECO route ECO stage on the release 1.2 files (d2d49d1 build)
+     - route ECO stage, stopped on 1 router marker (Metal4 spacing, ``clock_htree_2_0_net``)
+     -
+     -
+     -
+     -
+     - 1
+     - 55,325 synthesized (2 bands)
+     -
 
 The bench runs are recorded in :doc:`bench`.
