@@ -29,7 +29,7 @@ define python_stage
 	$(OPENROAD_PYTHON) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 endef
 
-.PHONY: synth floorplan place cts route fix final flow-ci flow-check flow-check-cases flow-congestion flow-clean FORCE
+.PHONY: synth floorplan place cts route fix final flow-ci flow-check flow-check-cases flow-congestion unit-timing flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/synth_units.json
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -258,6 +258,13 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/picture
 	  -rd lefs="$$(sed -n 1p $(FLOW_BUILD)/reports/views.txt)" -rd gds="$$(sed -n 2p $(FLOW_BUILD)/reports/views.txt)" \
 	  -r $(FLOW_DIR)/layout_image.py > $(FLOW_BUILD)/logs/3_7_picture.log 2>&1
 	test -s $@
+
+# The worst placed func path through each unit's cells, from which the unit's mapping is chosen.
+unit-timing: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/synth_units.json
+	UNIT_DATABASE=$(FLOW_BUILD)/place.odb UNIT_LIST=$(FLOW_BUILD)/reports/synth_units.json \
+	  UNIT_REPORT=$(FLOW_BUILD)/reports/unit_timing.txt \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/3_8_unit_timing.log $(FLOW_DIR)/unit_timing.tcl > /dev/null
+	cat $(FLOW_BUILD)/reports/unit_timing.txt
 
 # FLOORPLAN CHECK
 # The floorplan check passes on the placed design and rejects every spoiled copy in tests/cases.
