@@ -276,8 +276,9 @@ memory BIST       ``scripts/bist.py``          March C- over the host link in al
 four-state reset  ``scripts/xprop.py``         In Icarus, no X or Z on ``host_rx_ready``, ``host_tx_valid``,         ``sim_xprop_tx_valid_no_reset``: the reset
                                                ``host_tx_data`` or ``scan_out`` after the resets, over 4,000 core    pin of the ``host_tx_valid`` flop tied off
                                                cycles, on the RTL and on the netlist
-utilization       ``scripts/utilization.py``   (cells + macros) / core within 2 points of 53%; prints the 53%        ``phys_overfull_core``
-                                               outline
+utilization       ``scripts/utilization.py``   (cells + macros) / core at most 2 points above 53%, in the core and   ``phys_overfull_core``;
+                                               die fixed at RTL freeze; prints the 53% outline                       ``phys_core_one_row_short``;
+                                                                                                                     ``phys_die_wider``
 clock tree        ``flow/check_clocks.tcl``    Insertion from each clock pad at most 3.5 ns and skew over all flop   ``phys_clock_on_reset_pin``: a clock that
                                                and macro clock pins at most 0.6 ns, 5% OCV, one corner a session     reaches no clock pin
 BIST IR drop      ``scripts/bist_ir.tcl``      Static drop of each BIST window, from the gate-level VCD of           ``phys_bist_ports_only``: a VCD with

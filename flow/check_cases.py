@@ -38,6 +38,18 @@ def change(placed, case_path, changed):
         dbu = block.getDbUnitsPerMicron()
         target.setLocation(box.xMin() + int(case["by_um"][0] * dbu), box.yMin() + int(case["by_um"][1] * dbu))
         target.setPlacementStatus(status)
+    elif case["change"] in ("core", "die"):
+        import odb
+
+        dbu = block.getDbUnitsPerMicron()
+        box = block.getCoreArea() if case["change"] == "core" else block.getDieArea()
+        box = odb.Rect(box.xMin(), box.yMin(), box.xMax() + int(case["by_um"][0] * dbu),
+                       box.yMax() + int(case["by_um"][1] * dbu))
+        if case["change"] == "core":
+            block.setCoreArea(box)
+        else:
+            block.setDieArea(box)
+        target = block
     else:
         sys.exit(f"unknown change {case['change']}")
     print(f"{case['change']} {target.getName()}")

@@ -3,7 +3,7 @@ import sys
 from openroad import Design, Tech
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from flow_settings import (BUILD_DIR, MACRO_TIERS, PAD_EDGES, SIGNAL_PAD_MASTERS, SUPPLY_PAD_MASTERS,
+from flow_settings import (FLOW_DIR, MACRO_TIERS, PAD_EDGES, SIGNAL_PAD_MASTERS, SUPPLY_PAD_MASTERS,
                            SYNCHRONIZER_FIRST_STAGE, EAST_COLUMN_WIDTH, UNIT_REGIONS, band_boxes, matches, tcl_settings)
 
 failures = []
@@ -50,11 +50,18 @@ print(f"utilization {utilization:.3f} of a {micron(core.dx()):.0f} x {micron(cor
 if utilization > target:
     fail(f"utilization {utilization:.3f} is over the planned {target:.2f}")
 
-# The core is the one that the sizing derived from the synthesized cells at the planned utilization.
-sizing = dict(line.split(None, 1) for line in (BUILD_DIR / "reports" / "sizing.txt").read_text().splitlines())
-planned_core = float(sizing["placed_area_um2"]) / target
-if abs(core_area / planned_core - 1) > 0.01:
-    fail(f"core of {core_area:.0f} um2 differs from the {planned_core:.0f} um2 that the sizing derives")
+# OUTLINE
+# The core is the one fixed at RTL freeze, and the die is the one that its pad ring needs.
+frozen_core = (float(settings["core_width"]), float(settings["core_height"]))
+placed_core = (round(micron(core.dx()), 2), round(micron(core.dy()), 2))
+if placed_core != frozen_core:
+    fail(f"core of {placed_core[0]:.2f} x {placed_core[1]:.2f} um differs from the "
+         f"{frozen_core[0]:.2f} x {frozen_core[1]:.2f} um fixed at RTL freeze")
+frozen_die = float(design.evalTclString(f"source {FLOW_DIR}/settings.tcl; source {FLOW_DIR}/sizing.tcl; "
+                                        "return [expr {ceil(max($core_width + 2 * $core_to_die, $pad_limited_die))}]"))
+if (micron(die.dx()), micron(die.dy())) != (frozen_die, frozen_die):
+    fail(f"die of {micron(die.dx()):.2f} x {micron(die.dy()):.2f} um differs from the {frozen_die:.0f} um square "
+         "that the frozen core and its pad ring need")
 if abs(core.dx() - core.dy()) > 2 * float(settings["row_height"]) * dbu or die.dx() != die.dy():
     fail("die or core is not square")
 

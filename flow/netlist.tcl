@@ -47,8 +47,8 @@ set hold_cell_area [expr {double([$hold_master getWidth]) * [$hold_master getHei
 lassign [derive_outline $cell_area $macro_area $hold_cell_area] placed_area core_side
 
 # OUTLINE
-set core_width [expr {ceil($core_side / $column_pitch) * $column_pitch}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+# The core is the one fixed at RTL freeze. The side that this netlist alone would need at the planned
+# utilization is only reported.
 set die_side [expr {ceil(max($core_width + 2 * $core_to_die, $pad_limited_die))}]
 set core_x [expr {floor(($die_side - $core_width) / 2 / $column_pitch) * $column_pitch}]
 set core_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
@@ -64,8 +64,9 @@ puts $sizing [format "cell_area_um2 %.0f" $cell_area]
 puts $sizing [format "macro_area_um2 %.0f" $macro_area]
 puts $sizing [format "hold_cell_area_um2 %.0f" [expr {$hold_cells * $hold_cell_area}]]
 puts $sizing [format "placed_area_um2 %.0f" $placed_area]
-puts $sizing [format "utilization %.3f" $utilization]
+puts $sizing [format "utilization %.3f" [expr {$placed_area / ($core_width * $core_height)}]]
 puts $sizing [format "core_um %.2f x %.2f at %.2f %.2f" $core_width $core_height $core_x $core_y]
+puts $sizing [format "core_side_at_planned_utilization_um %.2f" $core_side]
 puts $sizing [format "die_um %.0f" $die_side]
 close $sizing
 puts [exec cat $build/reports/sizing.txt]

@@ -28,6 +28,10 @@ set top kenema
 # FLOORPLAN
 set site CoreSite
 set utilization 0.53
+# The outline was fixed at RTL freeze from the release 1.2 netlist at the planned utilization. The die
+# and pad ring follow from it, so a netlist that maps smaller keeps this core and fills it less.
+set core_width 1764.48
+set core_height 1765.26
 set macro_halo 40.0
 set macro_orientations {R0 MX}
 

@@ -58,6 +58,10 @@ phys-cases:
 	@mkdir -p $(PHYS_BUILD)/cases
 	$(call expect_failure,phys_overfull_core,points above the 53% target,\
 	  $(PHYS_OPENROAD_PYTHON) scripts/utilization.py tests/cases/phys_overfull_core.def)
+	$(call expect_failure,phys_core_one_row_short,fixed at RTL freeze,\
+	  $(PHYS_OPENROAD_PYTHON) scripts/utilization.py tests/cases/phys_core_one_row_short.def)
+	$(call expect_failure,phys_die_wider,that the frozen core and the pads need,\
+	  $(PHYS_OPENROAD_PYTHON) scripts/utilization.py tests/cases/phys_die_wider.def)
 	$(call expect_failure,phys_clock_on_reset_pin,core_clk reaches no flop or macro clock pin,\
 	  CLOCK_DATABASE=$(CASE_DATABASE) CLOCK_SDC=tests/cases/phys_clock_on_reset_pin.sdc CLOCK_CORNER=slow \
 	  CLOCK_REPORT=$(PHYS_BUILD)/cases/phys_clock_on_reset_pin.txt $(PHYS_OPENROAD) flow/check_clocks.tcl)

@@ -13,6 +13,9 @@ def fail(message):
     sys.exit(1)
 
 
+failures = []
+
+
 def tcl_value(name, text):
     found = re.search(rf"^set {name} (\S+)\s*$", text, re.M)
     if found is None:
@@ -22,11 +25,13 @@ def tcl_value(name, text):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database", type=Path, help="an .odb, or a .def read with the kit's LEFs")
-parser.add_argument("--tolerance", type=float, default=2.0, help="allowed difference in points")
+parser.add_argument("--tolerance", type=float, default=2.0, help="allowed points above the target")
 arguments = parser.parse_args()
 
 # TARGET
-target = 100 * tcl_value("utilization", (FLOW_DIR / "settings.tcl").read_text())
+settings_text = (FLOW_DIR / "settings.tcl").read_text()
+target = 100 * tcl_value("utilization", settings_text)
+frozen_core = (tcl_value("core_width", settings_text), tcl_value("core_height", settings_text))
 least_pad_gap = tcl_value("least_pad_gap", (FLOW_DIR / "sizing.tcl").read_text())
 
 # DATABASE
@@ -129,11 +134,28 @@ print(f"die               {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um,"
       f" core margins {margins[0]:.2f} {margins[1]:.2f} {margins[2]:.2f} {margins[3]:.2f} um (west south east north)")
 if pad_limit:
     print(f"pad ring          {len(signal_pads)} pads, at least a {pad_limit:.0f} um die")
-print(f"utilization       {utilization:.2f}% against {target:.0f}% +- {arguments.tolerance:g} points")
+print(f"utilization       {utilization:.2f}% against at most {target:.0f}% + {arguments.tolerance:g} points")
+print(f"frozen outline    core {frozen_core[0]:.2f} x {frozen_core[1]:.2f} um")
 print(f"outline at {target:.0f}%     core {target_core:.2f} um square, die {target_die:.0f} um square")
 
+# CHECKS
+# The outline was fixed at RTL freeze, so a design that fills it less than planned still passes. The
+# die must be the one that the frozen core and the pads need, and no larger.
 difference = utilization - target
-if abs(difference) > arguments.tolerance:
-    side = "above" if difference > 0 else "below"
-    fail(f"utilization {utilization:.2f}% is {abs(difference):.2f} points {side} the {target:.0f}% target")
-print(f"PASS utilization {utilization:.2f}% is within {arguments.tolerance:g} points of {target:.0f}%")
+if difference > arguments.tolerance:
+    failures.append(f"utilization {utilization:.2f}% is {difference:.2f} points above the {target:.0f}% target")
+placed_core = (round(core.dx() / dbu, 2), round(core.dy() / dbu, 2))
+if placed_core != frozen_core:
+    failures.append(f"core of {placed_core[0]:.2f} x {placed_core[1]:.2f} um differs from the "
+                    f"{frozen_core[0]:.2f} x {frozen_core[1]:.2f} um fixed at RTL freeze")
+frozen_die = float(design.evalTclString(f"source {FLOW_DIR}/settings.tcl; source {FLOW_DIR}/sizing.tcl; "
+                                        "return [expr {ceil(max($core_width + 2 * $core_to_die, $pad_limited_die))}]"))
+if (die.dx() / dbu, die.dy() / dbu) != (frozen_die, frozen_die):
+    failures.append(f"die of {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um differs from the {frozen_die:.0f} um square "
+                    "that the frozen core and the pads need")
+for message in failures:
+    print(f"FAIL {message}")
+if failures:
+    sys.exit(1)
+print(f"PASS utilization {utilization:.2f}% is at most {arguments.tolerance:g} points above {target:.0f}%, "
+      "in the outline fixed at RTL freeze")
