@@ -25,6 +25,25 @@ foreach master $sram_masters {
 set threads 4
 set top kenema
 
+# SYNTHESIS
+# Each unit listed here, with every module below it, is mapped by the delay-first ABC script, and
+# every other unit by ABC's own area-first script at the core period. A unit is listed when its worst
+# placed func setup slack through its logic with the area-first mapping is under 0.870 ns, a tenth of
+# the period. The entry u_core stands for the core's own logic alone.
+set delay_mapped_units {
+  u_core                            "-0.625 ns: the ADC sample marker through the core's own logic into the band 0 phase"
+  u_core.g_band[0].u_band_frontend  "-0.790 ns: CIC comb step into the comb value"
+  u_core.g_band[1].u_band_frontend  "-0.929 ns: CIC comb step into the comb value"
+  u_core.u_fft_engine               "-2.110 ns: butterfly multiplier into k3"
+  u_core.u_fir_decimator            "-0.528 ns: coefficient by sample product"
+  u_core.u_host_link                "+0.352 ns: receive FIFO read pointer into the packet payload"
+  u_core.u_packet_engine            "-0.641 ns: command decode into the register file's fit frame count"
+  u_core.u_power_accumulator        "-1.555 ns: fit band select into the fitter's power sum"
+  u_core.u_register_file            "-0.641 ns: command decode into the register file's fit frame count"
+  u_core.u_revolution_timer         "-0.254 ns: band increment into the base increment"
+  u_core.u_tune_fitter              "-5.217 ns: shared 43-bit adder into the rank sum"
+}
+
 # FLOORPLAN
 set site CoreSite
 set utilization 0.53

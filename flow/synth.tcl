@@ -49,11 +49,28 @@ puts $constraint_file "set_driving_cell sg13g2_buf_4"
 puts $constraint_file "set_load 6.0"
 close $constraint_file
 
-# ABC's own script at the core period left ripple adders and multipliers up to 4.5 ns
-# short after placement, so ABC maps for delay. The Kogge-Stone adder map is left out:
-# it cost about 2,300 cells a band front end and the delay mapping meets the clock
-# without it.
-abc -script $::env(FLOW_DIR)/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)
+# Module names carry the instance path, so a unit's modules are found by it. The brackets of
+# generate blocks must be escaped, because Yosys reads them as a character class.
+set abc_args [list {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)]
+set delay_patterns {}
+foreach {unit reason} $delay_mapped_units {
+  set path [string map {\[ \\\[ \] \\\]} "$top.$unit"]
+  select -assert-any "*\$$path"
+  lappend delay_patterns "*\$$path"
+  if {$unit ne "u_core"} {
+    lappend delay_patterns "*\$$path.*"
+  }
+}
+
+# The delay-first script leaves out the Kogge-Stone adder map, which cost about 2,300 cells a band
+# front end.
+if {[llength $delay_patterns] > 0} {
+  select -set delay_units {*}$delay_patterns
+  abc -script $::env(FLOW_DIR)/abc_delay.script {*}$abc_args @delay_units
+  abc {*}$abc_args @delay_units %n
+} else {
+  abc {*}$abc_args
+}
 
 opt_clean -purge
 

@@ -26,10 +26,12 @@ foreach unit [concat $units [list $own]] {
 }
 
 # WORST PIN PER UNIT
-# A pin's slack is that of the worst path through it, so the least slack over a unit's pins is its
-# worst path, whether the path starts, ends or only passes through there. Paths between two units
-# count in both. Pins of the clock network are left out, because their slack is not that of a data
-# path.
+# A pin's slack is that of the worst path through it, so the least slack over the pins of a unit's
+# logic cells is the worst path that its mapping can change. Flops, clock gates and macros are not
+# mapped by ABC, and every buffer at placement comes from repair, so a path that only starts or ends
+# at one of these in a unit is left to the units whose logic it crosses. Pins of the clock network
+# are left out, because their slack is not that of a data path.
+set not_mapped {^(sg13g2_(s?df|dl[hl]|dlygate|s?lgcp|buf_|tie)|RM_)}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   if {![string match "u_core.*" $name]} {
@@ -45,6 +47,9 @@ foreach cell [get_cells *] {
     }
   }
   incr cell_count($unit)
+  if {[regexp $not_mapped [get_property $cell ref_name]]} {
+    continue
+  }
   foreach pin [get_pins -of_objects $cell] {
     if {[llength [get_property $pin clocks]] > 0} {
       continue
@@ -69,7 +74,7 @@ foreach unit [lsort [concat $units [list $own]]] {
     error "unit $unit has no cells in $::env(UNIT_DATABASE)"
   }
   if {$worst_pin($unit) eq ""} {
-    puts $report [format "%-40s %7d %9s  %s" $unit $cell_count($unit) none "no constrained path"]
+    puts $report [format "%-40s %7d %9s  %s" $unit $cell_count($unit) none "no constrained path through its logic"]
     continue
   }
   set path [lindex [find_timing_paths -through $worst_pin($unit) -path_delay max -sort_by_slack] 0]
