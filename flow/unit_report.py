@@ -59,6 +59,15 @@ def main(stat_path, report_dir, liberty_paths):
     cells, flops, area = count(top)
     print(f"{'total logic, without ABC buffers':67} {cells:7d} {flops:6d} {area:9.0f}")
 
+    # Every instance of the flat netlist, ABC's buffers, ties and signal pads included, counts toward
+    # the synthesized size. Only the macros and the supply pads, which have no signal pin, are left out.
+    netlist = (Path(report_dir).parent / "synth.v").read_text()
+    masters = re.findall(r"^\s+(\w+)\s+\\?\S+\s*\($", netlist, re.M)
+    if not masters:
+        sys.exit("no cell instances in synth.v")
+    supply = re.compile(r"^(RM_IHPSG13_\w+|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss))$")
+    print(f"{'netlist instances, macros and supply pads aside':67} {sum(not supply.match(m) for m in masters):7d}")
+
 
 if __name__ == "__main__":
     report_dir = Path(sys.argv[1])
