@@ -389,6 +389,8 @@ At 53% the core area is 1,739,612 / 0.53 = 3,282,287 um2, a square of 1,811.71 u
 
 Of the measured cells, 117,410 um2 were 7,190 delay cells, most of them from a shift hold repair with 0.4 ns of margin that the run used. The routed database before that change had 910,223 um2 of cells, which gives a core of 1,757.57 um in the pad-limited die of 2,526 um, and that outline joined the specification's limits as the goal ``die_area_um2`` of at most 6,381,000 um2. With the margin back at 0.1 ns and the scan inputs given their own delay cells, the last flow (commit e47d031) measures 901,970 um2 of cells, 52.28% of its core of 1,764.96 um by 1,765.26 um, and 53% of these cells would need a core of 1,753.13 um in the same die.
 
+The release 1.2 netlist (commit d2d49d1) fixes the outline that the flow keeps from then on. Its sizing step measured 769,930 um2 of cells, and with the 15% allowance, the 37,558 um2 of hold delay cells and the nine macros the placed area is 1,649,950 um2. At 53% that is a square of 1,764.40 um, which the 0.48 um columns and 3.78 um rows round up to a core of 1,764.48 um by 1,765.26 um (3,676 columns, 467 rows), centred in the pad-limited die of 2,526 um. The flow takes this core as a setting and no longer derives it from the netlist, so a netlist that maps smaller fills the core less and leaves the die and the pad ring as they are. With the mapping by unit (see "Mapping in the flow") the same estimate fills the core to 52.9%, and the placed design, before the tree and repair, to 49.4%. The floorplan check fails when the core or the die differs from this outline or when the placed design fills more than 53% of it. ``make utilization`` fails on the same outline rule and when the routed design is more than 2 points above 53%, because the tree, repair and hold cells are then in place.
+
 Macros stay in R0 or MX, because all their signal pins are on one long edge (Metal2) and their supply pins run upright on Metal4. R0 puts the pins on the south edge and MX on the north edge. The macros stand in four horizontal tiers with their pins facing a logic channel::
 
      N  core_clk rst_n test pins                                      VDD VSS
@@ -546,6 +548,8 @@ Sizing
 
 N_BANDS is set at the first synthesis to the value whose logic lies nearest 32,000 cells. The cells that the flow adds (clock tree, repair and hold delay cells) do not count toward that figure, but they do count toward the 53% utilization.
 
+With the mapping chosen per unit (see "Mapping in the flow") the two bands take 51,189 logic cells, against 51,898 with the delay-first mapping in every unit, and the synthesized netlist holds 54,551 cells against 55,325. The outline stays the one fixed at RTL freeze.
+
 Estimates
 ~~~~~~~~~
 
@@ -615,6 +619,38 @@ b78fa92  2               52,450
 =======  ==============  ===========
 
 Both counts leave out ABC's buffers, as above. At commit 07ab48a the flow's sizing step, after it removes ABC's buffers and adds tie cells, counts 53,072 standard cells with 772,249 um2 including the scan flops, and "Floorplan" derives the outline from those. Three bands would come to about 64,000 cells with this mapping, so two bands stay nearest 32,000 and N_BANDS stays at 2.
+
+From commit 9c8e77b the mapping is chosen per unit from placed timing. A unit, with every module below it, keeps the delay-first script only when its worst func setup path at placement with ABC's own area-first script has less than 0.870 ns of slack, a tenth of the core period. The slack is read at the slow corner with placement parasitics and ideal clocks, as in the flow's placed timing report (``make unit-timing``). A path counts for a unit when it passes through one of the unit's logic cells. Flops, clock gates and macros are mapped outside ABC, and every buffer at placement comes from repair, so a path that only starts or ends at one of them is left to the units whose logic it crosses. Every other unit takes ABC's own script at the core period. The flow's synthesis settings list the delay-first units, each with its area-first slack.
+
+The area-first slacks come from a placement of the whole design mapped area-first, in the frozen outline. Eleven units fall under the limit, and they hold 93% of the delay-first logic. The run record "Mapping by unit from placed timing" gives every unit's paths.
+
+=====================================  ===================  ========  ====================  ===========
+Unit                                   Area-first slack     Mapping   Logic cells,          Logic cells,
+                                       at placement (ns)              delay-first in every  by unit
+                                                                      unit
+=====================================  ===================  ========  ====================  ===========
+``tune_fitter``                        -5.217               delay     3,579                 3,579
+``fft_engine``                         -2.110               delay     9,515                 9,515
+``power_accumulator``                  -1.555               delay     4,360                 4,360
+``band_frontend``, band 1              -0.929               delay     9,565                 9,565
+``band_frontend``, band 0              -0.790               delay     9,521                 9,521
+``packet_engine``                      -0.641               delay     1,934                 1,934
+``register_file``                      -0.641               delay     1,890                 1,890
+``kenema_core``, own logic             -0.625               delay     540                   540
+``fir_decimator``                      -0.528               delay     4,257                 4,257
+``revolution_timer``                   -0.254               delay     2,324                 2,324
+``host_link``                          +0.352               delay     918                   918
+``mbist_controller``                   +1.062               area      1,152                 1,074
+``history_writer``                     +2.047               area      493                   376
+``window_loader``                      +2.047               area      456                   394
+``adc_capture``                        +2.579               area      783                   441
+``frame_scheduler``                    +3.538               area      595                   488
+reset synchronizer                     +2.691               area      6                     3
+clock gates and clock muxes            no path              area      10                    10
+total                                                                 51,898                51,189
+=====================================  ===================  ========  ====================  ===========
+
+Counted as the sign-off command's ``synth_cells`` (every instance of the synthesized netlist but the nine macros and the 22 supply pads, ABC's buffers, ties and signal pads included), the netlist holds 54,551 cells, against 55,325 at release 1.2. With every unit area-first it would hold 41,120, but placed timing would then miss by 5.22 ns.
 
 Timing budgets
 --------------

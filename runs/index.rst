@@ -306,5 +306,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 55,325 synthesized (2 bands)
      - 939,275
+   * - :doc:`23_mapping_by_unit`
+     - 9c8e77b, mapping by unit (area-first in every unit: -5.22 / -446.28 ns, 41,120 synthesized)
+     - global placement
+     - -0.70 / -3.47
+     - +20.90
+     - -0.45 / -53.44
+     -
+     -
+     - 51,189 logic, 54,551 synthesized (2 bands)
+     - 767,136
 
 The bench runs are recorded in :doc:`bench`.
