@@ -484,25 +484,74 @@ Timing after placement, at the slow corner with ideal clocks and placement paras
 Clock tree
 ----------
 
-``core_clk`` enters at the northwest corner (``flow/clock_tree.tcl``). The trunk runs down the free west edge of the core, clear of tier 1, and east along the middle band to the core centre: 1,757 um with three 16x buffers, one every 600 um, which keeps each buffer's input slew near 0.35 ns at the slow corner. From the centre an H-tree halves the core four times, across and then along, with a 16x buffer at each of its 31 branch points, down to 16 taps. A branch point that falls on a macro, a halo or a blockage moves to the nearest free edge. The 35 trunk and H-tree nets carry a rule of 0.40 um width and 0.42 um spacing on each of Metal2 to Metal5, and of 1.64 um width and spacing on TopMetal1.
+``core_clk`` enters at the northwest corner, and ``flow/clock_tree.tcl`` builds its tree on the placed database, level by level:
 
-There are N_BANDS + 6 clock gates in the RTL, eight at two bands: one for each band front end and one each for the NCO increments, the FIR, the history writer, the frame path (scheduler, loader, FFT engine and power accumulator), the fitter and the revolution timer. The ADC capture, the host link, the packet engine, the register file and the BIST controller run on the ungated clock. Each gate is cloned into every tap's square that holds at least 24 of its registers. A square that a macro tier crosses is cut in two, and a group of more than 200 registers is halved. The free registers get a region buffer per square in the same way. At two bands this gives 43 clones and 16 region buffers. The clones share the gate's enable and test enable, so they open together. Every macro clock pin stays on the gate that carries the RTL's name, so that each clone drives flops only. Each gate moves next to the root buffer of its local tree, whose leaf clusters hold at most 8 sinks, the kit's fanout limit. Delay cells bring the early branches up to the latest, first with placement estimates and again on the global route, where the branches that go around the tiers show (``flow/global_route.tcl``). ``adc_clk`` and ``host_clk`` have small local trees from their test clock muxes beside their pads.
+==========  ==================================================================  ========================
+Level       Cells                                                               Budget, slow corner (ns)
+==========  ==================================================================  ========================
+pad         the pad cell and the board's driver                                 0.50
+trunk       three buffers, northwest corner to the H-tree root                  0.75
+H-tree      root, two pair nodes, four row nodes, eight half-row nodes and      1.05
+            two buffers at each of the 16 taps
+balance     delay buffers ahead of early regions                                none
+gate        unit clock gate, or region buffer for free registers                0.25
+leaves      root buffer beside the gate and up to eight leaf buffers            0.55
+total                                                                           3.10, against 3.5
+==========  ==================================================================  ========================
 
-With placement parasitics at the slow corner, the tree meets both limits (``runs/clock_tree_levels.rst`` gives each level):
+The pad level is fixed by the pin. The constraints drive every input through an ``sg13g2_buf_4``, which takes 0.36 ns (rising) into the 0.22 pF of the pad cell's input at the slow corner, and the pad cell itself takes at least 0.13 ns, at its smallest tabulated load of 24 fF. The 0.35 ns of the first plan cannot be met by any first trunk stage, so the budget is 0.50 ns.
 
-=============  ==============================  ========================
-Level          Budget, slow corner (ns)        Placed estimate, mean (ns)
-=============  ==============================  ========================
-pad            0.35                            0.44
-trunk          0.8                             0.74
-H-tree         1.2                             0.93
-balance        none                            0.20
-clock gate     0.3                             0.21
-leaves         0.5                             0.46
-total          3.15                            3.09, skew 0.37
-=============  ==============================  ========================
+H-tree
+~~~~~~
 
-The pad level holds the pad cell and the ``sg13g2_buf_4`` that the constraints put in front of every input as the board's driver. Skew is held to 0.6 ns over all flop and macro clock pins of a clock, OCV included. About 0.19 ns of it is the 5% derate on the 1.9 ns below the trunk end. On the routed and extracted database of commit 086f6cb, with the H-tree allowed onto TopMetal1 and balanced again on the global route, the tree reaches 3.145 ns of insertion and 0.503 ns of skew at the slow corner, and 1.345 ns and 0.210 ns at the fast corner (run record "Sign-off parasitics in the flow").
+The H-tree is balanced by construction. Every tap lies the same wire length from the root, every branch point drives two equal branches, and the buffers of one level see the same load. The taps stand in four rows and four columns. The columns are the centres of the core's four quarters. Each row lies in one of the four bands that a 16x buffer can occupy at every column and half-row point: the south strip, the south channel, the middle band and the north channel. The two lower rows and the two upper rows are the same distance apart, and among such choices the script takes the one with the shortest tree.
+
+From the root the tree branches four times:
+
+- the root drives two pair nodes, one midway between the lower two rows and one midway between the upper two
+- each pair node drives the two row nodes above and below it, at the core's centre x
+- each row node drives two half-row nodes along its row, at the centres of the core's halves
+- each half-row node drives two taps along its row, and each tap has two buffers side by side
+
+A pair node stays equidistant from its two children wherever it moves along its row, so where the centre x is blocked both pair nodes move along their rows by the same amount, and the root moves along its own row. On the release 1.2 placement the rows come out at y = 528, 956, 1,214 and 1,642 um, both pairs 428 um apart. The upper pair node fits between the halos of ``u_fft_bank1`` and accumulator 1 at x = 1,245 um, and every tap lies 1,237 um of wire from the root. No H-tree branch crosses a tier. The only clock wire that does is the trunk's run down the west edge over ``u_fft_bank0``, where TopMetal1 is the only vertical layer.
+
+Regions
+~~~~~~~
+
+Every sink hangs from its nearest tap. Within a tap's share, the sinks of each clock gate, and the free registers, are cut across their longer side into the fewest groups of at most 64 sinks, all within one sink of each other in size. Each group gets a root: a clone of its unit's clock gate, or a region buffer for free registers, at the group's centre with a root buffer beside it. The clones share their gate's enable and test enable, so they open together. The group is cut again into the fewest leaf clusters of at most 8 sinks, the kit's fanout limit, each with a leaf buffer at its centre. Every flop thus has the same stages below its tap: a gate or region buffer, a root buffer and a leaf buffer. A tap's first buffer drives the west half of its roots and its second the east half, at most 8 each.
+
+Every macro clock pin of a gate stays on the gate that carries the RTL's name, since a clone that drives a macro would be a latch that the RTL lacks. Each macro has a leaf buffer of its own under that gate's root buffer. The frame path's gate keeps seven macros over 2.2 mm of the north and west of the core, and its wires out to them take about two stages more than a region of registers, so a macro group that spans more than two columns hangs from the row node above its tap. The other two macro groups (the FIR delay line and the history) hang from their taps.
+
+The sinks are far from even over the core. The south strip under ``u_history0`` gives its tap about a sixth of an average share, and the busiest tap carries nearly twice one. Shares held equal pulled sinks up to 2.3 mm from their tap, which no buffer size could drive within its slew target, so the taps carry what lies nearest them (at most 556 um away on the release 1.2 placement), and the buffers of the regions and taps are sized to their own loads.
+
+Buffer strength
+~~~~~~~~~~~~~~~
+
+A buffer's strength follows from its load and a slew target at the slow corner. Every buffer starts as ``sg13g2_buf_1`` and is made one size larger while the slew at any pin that it drives is over its target, with placement parasitics. In the kit the strength of a buffer doubles with its load at the same slew:
+
+==================  ===========================================================
+Buffer              Load at 0.16 ns output transition, slow corner (fF)
+==================  ===========================================================
+``sg13g2_buf_1``    23
+``sg13g2_buf_2``    47
+``sg13g2_buf_4``    94
+``sg13g2_buf_8``    187
+``sg13g2_buf_16``   374
+==================  ===========================================================
+
+The trunk and the H-tree carry every edge through eight stages and take a target of 0.10 ns, so that their stages stay short. The root and leaf buffers take 0.12 ns. At 0.16 ns, the transition of each buffer's second load point, most leaf buffers came out as ``sg13g2_buf_2``, but the latest region arrived 0.04 ns later with placement estimates, against the 3.2 ns insertion goal of this release, for a saving of about 1 mW. A leaf cluster of 8 flop clock pins (2.7 fF each) and its wire loads its buffer with about 35 fF, so most leaf buffers are ``sg13g2_buf_4``.
+
+Routing rule
+~~~~~~~~~~~~
+
+The rule of each level is chosen from its wire resistance against its capacitance. On Metal4, 0.63 ohm and 0.17 fF per um at the default width, a 700 um trunk stage has a distributed wire delay of 0.5 r c L^2 = 26 ps, while the driver's resistance (about 0.3 kOhm for ``sg13g2_buf_16``) on that wire's 120 fF gives 36 ps. A wider wire would cut the first term and add to the second and to the power, so the trunk and H-tree nets keep the default width and get twice the default spacing, which takes most of the coupling capacitance away. That rule (``clock_spacing``) is 0.20 um wide and 0.42 um apart on Metal2 to Metal5, and 1.64 um wide and 3.28 um apart on TopMetal1, where the default spacing is already 1.64 um. Below the taps the wires are short, and they take the default rule.
+
+Balance
+~~~~~~~
+
+The taps agree by construction, but the regions below them still differ in the wire from the tap to each root and in the size of each group. After the tree is built, the mean arrival of every region is measured with placement estimates, and a region that is early against the latest by one 0.13 ns buffer stage or more gets delay buffers ahead of its root. The global route stage and the clock balance stage on the extracted route repeat this with their parasitics.
+
+``adc_clk`` and ``host_clk`` have small local trees from their test clock muxes beside their pads, built by the tool's tree builder from ``sg13g2_buf_4`` and ``sg13g2_buf_8``. In ``shift`` mode the muxes take the core clock from a buffer of its own at the trunk end, and the shift repair stage delays that feed until the two trees' mean arrival matches the core tree's.
 
 Power grid and IR drop
 ----------------------

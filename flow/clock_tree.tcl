@@ -5,7 +5,6 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 
 proc pad_output {port} {
@@ -102,19 +101,54 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
-# Places a 16x clock buffer at a free point near x, y, driven by net source.
-proc tree_buffer {name source x y} {
-  global block buffer_master
-  lassign [free_point $x $y] x y
-  set inst [odb::dbInst_create $block $buffer_master $name]
+# A point is free when a 16x buffer placed there, 12 um wide and one row high, clears every macro,
+# halo and blockage by 5 um.
+proc is_free {x y} {
+  global keepouts core dbu
+  set margin [expr {5 * $dbu}]
+  set width [expr {12 * $dbu}]
+  set height [expr {4 * $dbu}]
+  if {$x <= [$core xMin] + $margin || $x + $width >= [$core xMax] - $margin || $y <= [$core yMin] + $margin || $y + $height >= [$core yMax] - $margin} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x_min y_min x_max y_max
+    if {$x + $width > $x_min - $margin && $x < $x_max + $margin && $y + $height > $y_min - $margin && $y < $y_max + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Places a clock buffer of the smallest size at x, y, driven by net source. Sizing comes later.
+set smallest_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set clock_buffers {}
+
+proc clock_buffer {name source x y target} {
+  global block smallest_buffer clock_buffers
+  set inst [odb::dbInst_create $block $smallest_buffer $name]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $source
   [$inst findITerm X] connect $net
-  $inst setLocation $x $y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  lappend clock_buffers [list $inst $target]
   return $net
 }
+
+proc tree_buffer {name source x y target} {
+  lassign [free_point $x $y] x y
+  return [clock_buffer $name $source $x $y $target]
+}
+
+# SLEW TARGETS
+# The trunk and H-tree carry every edge through eight stages, so they take a tight target that keeps
+# those stages short. The root and leaf buffers carry most of the clock power. At 0.16 ns, the
+# transition of each size's second Liberty load point, the latest region arrived 0.04 ns later than
+# at 0.12 ns, against an insertion goal of 3.2 ns.
+set tree_slew 0.10
+set leaf_slew 0.12
 
 # CORE CLOCK LOADS
 set pad_net [[pad_output core_clk] getNet]
@@ -133,402 +167,455 @@ foreach iterm [load_pins $pad_net] {
   $iterm disconnect
 }
 
-# TRUNK
-# The core clock pad sits at the northwest corner. The trunk runs down the west edge of the core,
-# clear of the north macro tiers, and then east along the middle band to the core centre. A trunk
-# stage of 600 um keeps the slew at each 16x buffer's input near 0.35 ns at the slow corner with
-# placement estimates.
-set trunk_stage [expr {600 * $dbu}]
+# H-TREE GEOMETRY
+# Taps stand in the centres of the core's quarters across, and in four rows that each lie in a band
+# free of macros, halos and blockages at every column and half-row point. The lower two rows and the
+# upper two are the same distance apart, so every tap lies the same wire length from the root.
+set columns {}
+foreach index {1 3 5 7} {
+  lappend columns [expr {[$core xMin] + [$core dx] * $index / 8}]
+}
+set halves [list [expr {[$core xMin] + [$core dx] / 4}] [expr {[$core xMin] + [$core dx] * 3 / 4}]]
 set centre_x [expr {[$core xMin] + [$core dx] / 2}]
-set centre_y [expr {[$core yMin] + [$core dy] / 2}]
+set row_points [concat $columns $halves $centre_x]
+
+set step [expr {2 * $dbu}]
+set bands {}
+set band_start ""
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+  set free 1
+  foreach x $row_points {
+    if {![is_free $x $y]} {
+      set free 0
+      break
+    }
+  }
+  if {$free && $band_start eq ""} {
+    set band_start $y
+  } elseif {!$free && $band_start ne ""} {
+    lappend bands [list $band_start [expr {$y - $step}]]
+    set band_start ""
+  }
+}
+if {$band_start ne ""} {
+  lappend bands [list $band_start [expr {[$core yMax] - $step}]]
+}
+puts "free bands: [llength $bands]"
+foreach band $bands {
+  puts [format "  %.1f to %.1f um" [expr {[lindex $band 0] / double($dbu)}] [expr {[lindex $band 1] / double($dbu)}]]
+}
+if {[llength $bands] < 4} {
+  error "the floorplan leaves [llength $bands] free bands across the core, the H-tree needs four"
+}
+
+# Returns the x nearest to x that is free on every row of rows, or "" when there is none.
+proc free_x {x rows} {
+  global core dbu
+  set step [expr {2 * $dbu}]
+  for {set offset 0} {$offset < [$core dx]} {incr offset $step} {
+    foreach candidate [list [expr {$x - $offset}] [expr {$x + $offset}]] {
+      set free 1
+      foreach y $rows {
+        if {![is_free $candidate $y]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# The pair nodes and the root may move along their rows. Among the row choices the one with the
+# shortest root-to-tap length wins.
+set best ""
+set best_length 0
+set row_step [expr {4 * $dbu}]
+foreach {low_band} [lrange $bands 0 end-3] {
+  set low_index [lsearch -exact $bands $low_band]
+  foreach second [lrange $bands [expr {$low_index + 1}] end-2] {
+    set second_index [lsearch -exact $bands $second]
+    foreach third [lrange $bands [expr {$second_index + 1}] end-1] {
+      set third_index [lsearch -exact $bands $third]
+      foreach fourth [lrange $bands [expr {$third_index + 1}] end] {
+        for {set row_s [lindex $low_band 0]} {$row_s <= [lindex $low_band 1]} {incr row_s $row_step} {
+          for {set row_c [lindex $third 0]} {$row_c <= [lindex $third 1]} {incr row_c $row_step} {
+            set gap_low [expr {max([lindex $second 0] - $row_s, 0)}]
+            set gap_high [expr {[lindex $second 1] - $row_s}]
+            set gap_low [expr {max($gap_low, [lindex $fourth 0] - $row_c)}]
+            set gap_high [expr {min($gap_high, [lindex $fourth 1] - $row_c)}]
+            for {set gap $gap_low} {$gap <= $gap_high} {incr gap $row_step} {
+              set pair_low [expr {$row_s + $gap / 2}]
+              set pair_high [expr {$row_c + $gap / 2}]
+              set root_y [expr {($pair_low + $pair_high) / 2}]
+              set length [expr {($pair_high - $pair_low) / 2 + $gap / 2}]
+              if {$best ne "" && $length >= $best_length} {
+                continue
+              }
+              set pair_x [free_x $centre_x [list $pair_low $pair_high]]
+              if {$pair_x eq ""} {
+                continue
+              }
+              set root_x [free_x $pair_x [list $root_y]]
+              if {$root_x eq ""} {
+                continue
+              }
+              set length [expr {$length + abs($pair_x - $centre_x) + abs($root_x - $pair_x)}]
+              if {$best ne "" && $length >= $best_length} {
+                continue
+              }
+              set best [list $row_s [expr {$row_s + $gap}] $row_c [expr {$row_c + $gap}] $pair_x $root_x $root_y]
+              set best_length $length
+            }
+          }
+        }
+      }
+    }
+  }
+}
+if {$best eq ""} {
+  error "no set of four tap rows with equal pair distances and free branch points"
+}
+lassign $best row_1 row_2 row_3 row_4 pair_x root_x root_y
+set tap_rows [list $row_1 $row_2 $row_3 $row_4]
+set pair_rows [list [expr {($row_1 + $row_2) / 2}] [expr {($row_3 + $row_4) / 2}]]
+puts [format "tap rows %.1f %.1f %.1f %.1f um, pair nodes at x %.1f, root at %.1f %.1f um" \
+  {*}[lmap value [list $row_1 $row_2 $row_3 $row_4 $pair_x $root_x $root_y] {expr {$value / double($dbu)}}]]
+
+# TRUNK
+# The trunk runs down the free west edge of the core, east along the middle band's tap row to the
+# root's column, and down to the root, in stages of at most 700 um.
+set trunk_stage [expr {700 * $dbu}]
 lassign [pin_location [pad_output core_clk]] pad_x pad_y
 set corner_x [expr {max($pad_x, [$core xMin] + 5 * $dbu)}]
 set start_y [expr {[$core yMax] - 5 * $dbu}]
-set drop [expr {$start_y - $centre_y}]
-set trunk_length [expr {$drop + abs($centre_x - $corner_x)}]
+set turn_y $row_3
+set points [list [list $corner_x $start_y] [list $corner_x $turn_y] [list $root_x $turn_y] [list $root_x $root_y]]
+set trunk_length 0
+foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+  set trunk_length [expr {$trunk_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+proc along {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x_from y_from
+    lassign $to x_to y_to
+    set length [expr {abs($x_to - $x_from) + abs($y_to - $y_from)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length ? double($distance) / $length : 0.0}]
+      return [list [expr {int(round($x_from + ($x_to - $x_from) * $fraction))}] [expr {int(round($y_from + ($y_to - $y_from) * $fraction))}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $points end]
+}
+
 set trunk_buffers [expr {int(ceil(double($trunk_length) / $trunk_stage))}]
 set trunk_net $pad_net
 for {set index 0} {$index < $trunk_buffers} {incr index} {
-  set distance [expr {$trunk_length * $index / $trunk_buffers}]
-  if {$distance <= $drop} {
-    set x $corner_x
-    set y [expr {$start_y - $distance}]
-  } else {
-    set x [expr {$corner_x + ($distance - $drop)}]
-    set y $centre_y
-  }
-  set trunk_net [tree_buffer clock_trunk_$index $trunk_net $x $y]
+  lassign [along $points [expr {$trunk_length * $index / $trunk_buffers}]] x y
+  set trunk_net [tree_buffer clock_trunk_$index $trunk_net $x $y $tree_slew]
 }
 puts [format "core clock trunk: %d buffers over %.0f um" $trunk_buffers [expr {$trunk_length / double($dbu)}]]
 
 # The test clock muxes take the core clock only in shift mode, so they hang off a buffer of their
 # own at the trunk end.
-set mux_net [tree_buffer clock_test_mux $trunk_net $centre_x $centre_y]
+set mux_net [tree_buffer clock_test_mux $trunk_net $root_x $root_y $tree_slew]
 foreach iterm $mux_pins {
   $iterm connect $mux_net
 }
 
 # H-TREE
-# From the trunk end the tree halves the core four times, across and then along, so every one of the
-# 16 taps lies the same wire length from the centre. Each branch point has a 16x buffer.
-set htree_levels 4
-set nodes {}
-
-proc htree_node {level index box source} {
-  global nodes htree_levels
-  lassign $box x_min y_min x_max y_max
-  set x [expr {($x_min + $x_max) / 2}]
-  set y [expr {($y_min + $y_max) / 2}]
-  set net [tree_buffer clock_htree_${level}_$index $source $x $y]
-  lappend nodes [list $level $box $net]
-  if {$level == $htree_levels} {
-    return
-  }
-  if {$level % 2 == 0} {
-    set halves [list [list $x_min $y_min $x $y_max] [list $x $y_min $x_max $y_max]]
-  } else {
-    set halves [list [list $x_min $y_min $x_max $y] [list $x_min $y $x_max $y_max]]
-  }
-  foreach half $halves child {0 1} {
-    htree_node [expr {$level + 1}] [expr {2 * $index + $child}] $half $net
-  }
-}
-htree_node 0 0 [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $trunk_net
-
-# A branch is fed from the deepest node whose box holds all its pins, so a group that spans several
-# taps starts higher in the tree.
-proc feed_net {iterms} {
-  global nodes
-  set best ""
-  set best_level -1
-  foreach node $nodes {
-    lassign $node level box net
-    if {$level <= $best_level} {
-      continue
-    }
-    lassign $box x_min y_min x_max y_max
-    set inside 1
-    foreach iterm $iterms {
-      lassign [pin_location $iterm] x y
-      if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
-        set inside 0
-        break
+set root_net [clock_buffer clock_htree_0_0 $trunk_net $root_x $root_y $tree_slew]
+set taps {}
+set tap_nets {}
+set row_nets {}
+foreach pair_y $pair_rows pair_index {0 1} {
+  set pair_net [clock_buffer clock_htree_1_$pair_index $root_net $pair_x $pair_y $tree_slew]
+  foreach row_y [lrange $tap_rows [expr {2 * $pair_index}] [expr {2 * $pair_index + 1}]] row_child {0 1} {
+    set row_index [expr {2 * $pair_index + $row_child}]
+    set row_net [clock_buffer clock_htree_2_$row_index $pair_net $centre_x $row_y $tree_slew]
+    foreach half_x $halves half_child {0 1} {
+      set half_index [expr {2 * $row_index + $half_child}]
+      set half_net [clock_buffer clock_htree_3_$half_index $row_net $half_x $row_y $tree_slew]
+      foreach tap_x [lrange $columns [expr {2 * $half_child}] [expr {2 * $half_child + 1}]] tap_child {0 1} {
+        set tap_index [expr {2 * $half_index + $tap_child}]
+        set twins {}
+        foreach side {0 1} {
+          lappend twins [clock_buffer clock_htree_4_${tap_index}_$side $half_net $tap_x $row_y $tree_slew]
+        }
+        lappend tap_nets $twins
+        lappend taps [list $tap_x $row_y]
+        lappend row_nets $row_net
       }
     }
-    if {$inside} {
-      set best $net
-      set best_level $level
-    }
   }
-  return $best
 }
+set tap_length [expr {abs($root_y - [lindex $pair_rows 0]) + abs($root_x - $pair_x) + abs($pair_x - $centre_x) \
+  + abs([lindex $pair_rows 0] - $row_1) + abs([lindex $halves 0] - $centre_x) + abs([lindex $columns 0] - [lindex $halves 0])}]
+puts [format "H-tree: 16 taps of two buffers each, %.1f um from the root to every tap" [expr {$tap_length / double($dbu)}]]
 
-# REGIONS
-# Each gate is cloned into every tap's square that holds enough of its registers, and free
-# registers get a region buffer per square in the same way.
-set tap_size_x [expr {[$core dx] / (1 << ($htree_levels / 2))}]
-set tap_size_y [expr {[$core dy] / (1 << ($htree_levels / 2))}]
-set last_square [expr {(1 << ($htree_levels / 2)) - 1}]
-set least_region_sinks 24
-
-proc region_key {iterm} {
-  global core tap_size_x tap_size_y last_square
-  lassign [pin_location $iterm] x y
-  set column [expr {min(($x - [$core xMin]) / $tap_size_x, $last_square)}]
-  set row [expr {min(($y - [$core yMin]) / $tap_size_y, $last_square)}]
-  return "${column}_${row}"
-}
-
-# A square that a macro tier crosses holds two rows of registers, one on each side of the tier, and
-# a local tree over both spreads by about 0.3 ns. Such a square is cut where its registers leave a
-# gap of more than 100 um.
-set tier_gap [expr {100 * $dbu}]
-
-proc group_by_region {sinks} {
-  global least_region_sinks tier_gap
-  set squares [dict create]
-  foreach iterm $sinks {
-    dict lappend squares [region_key $iterm] $iterm
-  }
-  set groups [dict create]
-  dict for {key members} $squares {
-    set ordered {}
-    foreach iterm $members {
-      lappend ordered [list [lindex [pin_location $iterm] 1] $iterm]
-    }
-    set part 0
-    set last ""
-    foreach entry [lsort -integer -index 0 $ordered] {
-      lassign $entry y iterm
-      if {$last ne "" && $y - $last > $tier_gap} {
-        incr part
-      }
-      set last $y
-      dict lappend groups [expr {$part ? "${key}_$part" : $key}] $iterm
-    }
-  }
-  set large [dict filter $groups script {key members} {expr {[llength $members] >= $least_region_sinks}}]
-  if {[dict size $large] == 0} {
-    return [dict create [lindex [dict keys $groups] 0] $sinks]
-  }
-
-  # A small group joins the nearest large one on the same side of every tier, else it stays alone.
-  dict for {key members} $groups {
-    if {[dict exists $large $key]} {
-      continue
-    }
-    lassign [centroid $members] x y
-    set nearest ""
-    set best 0
-    dict for {other other_members} $large {
-      lassign [centroid $other_members] other_x other_y
-      if {abs($other_y - $y) > $tier_gap} {
-        continue
-      }
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $other
-        set best $distance
-      }
-    }
-    if {$nearest eq ""} {
-      dict set large $key $members
-    } else {
-      dict set large $nearest [concat [dict get $large $nearest] $members]
-    }
-  }
-  return [halve_large $large]
-}
-
-# A group of more than 200 registers is halved across its longer side, because its local tree
-# gets one level more than the others and takes the whole clock later.
-set most_region_sinks 200
-
-proc halve_large {groups} {
-  global most_region_sinks
+proc group_by_instance {iterms} {
   set result [dict create]
-  dict for {key members} $groups {
-    if {[llength $members] <= $most_region_sinks} {
-      dict set result $key $members
-      continue
-    }
-    set xs {}
-    set ys {}
-    set ordered {}
-    foreach iterm $members {
-      lassign [pin_location $iterm] x y
-      lappend xs $x
-      lappend ys $y
-      lappend ordered [list $x $y $iterm]
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set ordered [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $ordered]
-    set half [expr {[llength $ordered] / 2}]
-    set halves [dict create]
-    foreach entry [lrange $ordered 0 [expr {$half - 1}]] {
-      dict lappend halves ${key}_a [lindex $entry 2]
-    }
-    foreach entry [lrange $ordered $half end] {
-      dict lappend halves ${key}_b [lindex $entry 2]
-    }
-    set result [dict merge $result [halve_large $halves]]
+  foreach iterm $iterms {
+    dict lappend result [[$iterm getInst] getName] $iterm
   }
   return $result
 }
 
-set region_nets {}
-set region_roots {}
+# SINK LOADS
+set pin_caps [dict create]
 
-# The macros of a gate stay on the gate that carries the RTL's name, so that every latch that clocks a
-# macro has a partner in the RTL. A clone that drives only flops is compared as an enable of those
-# flops, but a clone that drives a macro clock pin is a latch of its own that the RTL lacks.
+proc pin_cap {iterm} {
+  global pin_caps
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $pin_caps $key]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    if {$lib_pin eq ""} {
+      error "no Liberty pin $key"
+    }
+    dict set pin_caps $key [get_property $lib_pin capacitance]
+  }
+  return [dict get $pin_caps $key]
+}
+
+# Each sink is an item with a domain (its gate, or free), its pins and its load. A gate's macro
+# clock pins form one item of their own, since they stay on the gate that the RTL names.
+set items {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set macro_pins {}
-  set registers {}
   foreach iterm [load_pins $gated_net] {
+    $iterm disconnect
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend macro_pins $iterm
     } else {
-      lappend registers $iterm
+      lappend items [list [$gate getName] [list $iterm] [pin_cap $iterm]]
     }
   }
-  set groups [group_by_region $registers]
-  set branches {}
   if {[llength $macro_pins]} {
-    lappend branches [list macros $macro_pins]
-  }
-  dict for {key members} $groups {
-    lappend branches [list $key $members]
-  }
-
-  set first 1
-  foreach branch $branches {
-    lassign $branch key members
-    lassign [centroid $members] x y
-    if {$first} {
-      set root $gate
-      set net $gated_net
-      set first 0
-    } else {
-      set root [odb::dbInst_create $block $gate_master "[$gate getName]_region_$key"]
-      set net [odb::dbNet_create $block "[$gated_net getName]_region_$key"]
-      foreach pin {GATE SCE} {
-        [$root findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      [$root findITerm GCLK] connect $net
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $net
-      }
+    set load 0.0
+    foreach iterm $macro_pins {
+      set load [expr {$load + [pin_cap $iterm]}]
     }
-    lassign [free_point $x $y] x y
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
-    [$root findITerm CLK] connect [feed_net $members]
-    lappend region_nets $net
-    lappend region_roots [$root findITerm CLK]
+    lappend items [list "[$gate getName] macros" $macro_pins $load]
   }
-  puts "[$gate getName]: [llength $branches] branches, [llength $macro_pins] macro clock pins"
+}
+foreach iterm $free_sinks {
+  lappend items [list free [list $iterm] [pin_cap $iterm]]
+}
+set total_load 0.0
+foreach item $items {
+  set total_load [expr {$total_load + [lindex $item 2]}]
 }
 
-set region_master [[ord::get_db] findMaster sg13g2_buf_4]
-set free_groups [group_by_region $free_sinks]
-dict for {key members} $free_groups {
-  lassign [free_point {*}[centroid $members]] x y
-  set root [odb::dbInst_create $block $region_master clock_region_$key]
-  set net [odb::dbNet_create $block clock_region_$key]
-  [$root findITerm A] connect [feed_net $members]
-  [$root findITerm X] connect $net
-  foreach iterm $members {
-    $iterm connect $net
+# REGIONS
+# Every item hangs from its nearest tap. The sinks are far from even over the core, so taps carry
+# from a sixth of a share (the south strip under the history macro) to nearly twice one. Equal
+# shares pulled sinks up to 2.3 mm from their tap, and wires that long ran over every slew target.
+set tap_share [expr {$total_load / [llength $taps]}]
+set assigned [dict create]
+set tap_loads [lrepeat [llength $taps] 0.0]
+set item_distances {}
+foreach item $items item_index [lsearch -all $items *] {
+  lassign [centroid [lindex $item 1]] x y
+  set distances {}
+  foreach tap $taps {
+    lassign $tap tap_x tap_y
+    lappend distances [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
   }
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
-  lappend region_nets $net
-  lappend region_roots [$root findITerm A]
+  lappend item_distances $distances
+  set tap_index [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  dict set assigned $item_index $tap_index
+  lset tap_loads $tap_index [expr {[lindex $tap_loads $tap_index] + [lindex $item 2]}]
 }
-puts "free registers: [dict size $free_groups] regions"
+set choices [lmap item_index [lsearch -all $items *] {dict get $assigned $item_index}]
+set farthest 0.0
+foreach choice $choices distances $item_distances {
+  set farthest [expr {max($farthest, [lindex $distances $choice])}]
+}
+puts [format "regions: tap loads %.0f to %.0f fF, farthest item %.0f um from its tap" \
+  [expr {1000 * [tcl::mathfunc::min {*}$tap_loads]}] [expr {1000 * [tcl::mathfunc::max {*}$tap_loads]}] $farthest]
 
-# Loads over the kit's fanout limit of 8 are halved across their longer side until each part has at
-# most eight.
-set max_clock_fanout 8
+# Loads are cut across their longer side into the fewest parts of at most limit members, all of
+# them within one member of each other in size.
+proc split_loads {loads limit} {
+  set parts [expr {([llength $loads] + $limit - 1) / $limit}]
+  return [split_parts $loads $parts]
+}
 
-proc split_loads {loads} {
-  global max_clock_fanout
-  if {[llength $loads] <= $max_clock_fanout} {
+proc split_parts {loads parts} {
+  if {$parts <= 1} {
     return [list $loads]
   }
   set xs {}
   set ys {}
+  set ordered {}
   foreach iterm $loads {
     lassign [pin_location $iterm] x y
     lappend xs $x
     lappend ys $y
+    lappend ordered [list $x $y $iterm]
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $ordered]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {int(round(double([llength $ordered]) * $first_parts / $parts))}]
+  set result {}
+  foreach range [list [lrange $ordered 0 [expr {$cut - 1}]] [lrange $ordered $cut end]] count [list $first_parts [expr {$parts - $first_parts}]] {
+    lappend result {*}[split_parts [lmap entry $range {lindex $entry 2}] $count]
+  }
+  return $result
+}
+
+set gates_with_macros [dict create]
+foreach item $items {
+  if {[string match "* macros" [lindex $item 0]]} {
+    dict set gates_with_macros [lindex [lindex $item 0] 0] [dict size [group_by_instance [lindex $item 1]]]
+  }
+}
+dict for {gate macro_count} $gates_with_macros {
+  puts "$gate: $macro_count macros"
+}
+
+
+# GROUPS AND ROOTS
+# A group holds at most 64 sinks, so its root buffer drives at most eight leaf buffers of at most
+# eight sinks each. The macro item of a gate stays one group, whose leaves are its macros.
+set group_size 64
+set max_clock_fanout 8
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set region_roots {}
+set original_used [dict create]
+set clone_count 0
+set region_count 0
+
+foreach tap_index [lsearch -all $taps *] {
+  set domains [dict create]
+  dict for {item_index item_tap} $assigned {
+    if {$item_tap == $tap_index} {
+      lassign [lindex $items $item_index] domain pins load
+      dict lappend domains $domain {*}$pins
+    }
+  }
+  set groups {}
+  dict for {domain pins} $domains {
+    if {[string match "* macros" $domain]} {
+      lappend groups [list [lindex $domain 0] macros $pins]
+    } else {
+      foreach part [split_loads $pins $group_size] {
+        lappend groups [list $domain registers $part]
+      }
+    }
+  }
+  puts "tap $tap_index: [llength $groups] roots, [format %.1f [expr {1000 * [lindex $tap_loads $tap_index]}]] fF of clock pins"
+  if {[llength $groups] > 2 * $max_clock_fanout} {
+    error "tap $tap_index would drive [llength $groups] roots, over twice the fanout limit of $max_clock_fanout"
+  }
+
+  # The west half of the roots hangs from the tap's first buffer and the east half from its second.
   set ordered {}
-  foreach iterm $loads {
-    lappend ordered [list {*}[pin_location $iterm] $iterm]
-  }
-  set ordered [lsort -integer -index $index $ordered]
-  set half [expr {[llength $ordered] / 2}]
-  set parts {}
-  foreach range [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-    set part {}
-    foreach entry $range {
-      lappend part [lindex $entry 2]
-    }
-    lappend parts {*}[split_loads $part]
-  }
-  return $parts
-}
-
-# Branches that start above the taps are early and get delay cells later, so where they would take
-# a node over the fanout limit they share one more buffer, or one buffer for each group of at most
-# eight: a single shared buffer drove nine branches on the level of 086f6cb (fanout check).
-foreach node $nodes {
-  lassign $node level box net
-  set loads [load_pins $net]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set branch_pins {}
-  foreach iterm $loads {
-    if {![string match clock_htree_* [[$iterm getInst] getName]]} {
-      lappend branch_pins $iterm
-    }
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set groups [split_loads $branch_pins]
-  set index 0
   foreach group $groups {
-    set name [$driver getName]_branches[expr {$index > 0 ? "_$index" : ""}]
-    set feed [tree_buffer $name $net {*}[pin_location [$driver findITerm X]]]
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-    incr index
+    lappend ordered [list [lindex [centroid [lindex $group 2]] 0] $group]
   }
-  puts "[$net getName]: [llength $branch_pins] branches moved behind [llength $groups] buffers"
-}
-detailed_placement
+  set groups [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]
+  set twin_split [expr {([llength $groups] + 1) / 2}]
 
+  # The roots stand beside their tap, so every tap drives only a few short wires, and each root
+  # buffer drives the long wire out to its own leaves.
+  foreach group $groups group_index [lsearch -all $groups *] {
+    lassign $group domain kind pins
+    lassign [free_point {*}[centroid $pins]] x y
+    set tap_net [lindex $tap_nets $tap_index [expr {$group_index < $twin_split ? 0 : 1}]]
+
+    # The frame path's gate keeps its seven macros, which span most of the north of the core, and
+    # its wires out to them take about two stages more than a region of registers. A macro group
+    # that spans more than two columns therefore hangs from the row node above its tap, two stages
+    # earlier.
+    if {$kind eq "macros"} {
+      set xs [lmap iterm $pins {lindex [pin_location $iterm] 0}]
+      set ys [lmap iterm $pins {lindex [pin_location $iterm] 1}]
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span > 2 * [$core dx] / 4.0 / $dbu} {
+        set tap_net [lindex $row_nets $tap_index]
+        puts [format "%s: macros span %.0f um, fed from %s" $domain $span [$tap_net getName]]
+      }
+    }
+    if {$domain eq "free"} {
+      set name clock_region_${tap_index}_$region_count
+      incr region_count
+      set root_net [clock_buffer $name $tap_net $x $y $leaf_slew]
+      set root_input [[$block findInst $name] findITerm A]
+    } else {
+      set gate [$block findInst $domain]
+      if {$kind eq "macros" || (![dict exists $original_used $domain] && ![dict exists $gates_with_macros $domain])} {
+        set root $gate
+        set root_net [[$gate findITerm GCLK] getNet]
+        dict set original_used $domain 1
+      } else {
+        set root [odb::dbInst_create $block $gate_master "${domain}_region_${tap_index}_$clone_count"]
+        set root_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_region_${tap_index}_$clone_count"]
+        foreach pin {GATE SCE} {
+          [$root findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$root findITerm GCLK] connect $root_net
+        incr clone_count
+      }
+      $root setLocation [expr {int($x)}] [expr {int($y)}]
+      $root setPlacementStatus PLACED
+      [$root findITerm CLK] connect $tap_net
+      set root_input [$root findITerm CLK]
+    }
+    lappend region_roots $root_input
+
+    # LEAVES
+    set root_buffer_net [clock_buffer "clock_root_[regsub -all {[^A-Za-z0-9_]} [[$root_input getInst] getName] _]" \
+      $root_net $x $y $leaf_slew]
+    if {$kind eq "macros"} {
+      set clusters [dict values [group_by_instance $pins]]
+    } else {
+      set clusters [split_loads $pins $max_clock_fanout]
+    }
+    foreach cluster $clusters cluster_index [lsearch -all $clusters *] {
+      lassign [free_point {*}[centroid $cluster]] leaf_x leaf_y
+      set leaf_net [clock_buffer "[$root_buffer_net getName]_leaf_$cluster_index" $root_buffer_net $leaf_x $leaf_y $leaf_slew]
+      foreach iterm $cluster {
+        $iterm connect $leaf_net
+      }
+    }
+  }
+}
+puts "regions: [llength $region_roots] roots, $clone_count gate clones, $region_count region buffers"
+
+# ADC AND HOST TREES
 # The ADC and host trees start at their test clock muxes beside their pads.
 set tree_names {}
-foreach net $region_nets {
-  lappend tree_names [$net getName]
-}
 foreach port {adc_clk host_clk} {
   foreach iterm [load_pins [[pad_output $port] getNet]] {
     lappend tree_names [[[[$iterm getInst] findITerm X] getNet] getName]
   }
 }
-
-# LEAF TREES
-# Leaf clusters stop at the kit's fanout limit of 8. About 650 um2 of core lies around each sink, so
-# eight of them fit in a 60 um circle.
+detailed_placement
 clock_tree_synthesis \
   -clk_nets [join $tree_names " "] \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 \
   -sink_clustering_levels 3 \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
 report_cts -out_file $build/reports/clock_tree.txt
 
-# The tree builder puts each local root buffer at the centre of its tree. A gate has one drive
-# strength and took up to 0.8 ns into a long wire to that buffer on the global route, so every
-# gate and region buffer moves next to the root buffer that it drives.
-foreach input $region_roots {
-  set root [$input getInst]
-  set output [expr {[$root findITerm GCLK] ne "NULL" ? [$root findITerm GCLK] : [$root findITerm X]}]
-  set loads [load_pins [$output getNet]]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set box [[[lindex $loads 0] getInst] getBBox]
-  $root setLocation [expr {[$box xMin] - [[$root getMaster] getWidth]}] [$box yMin]
-}
-detailed_placement
-
-# FANOUT LIMIT
 # A local tree that spans less than one buffer distance gets no buffers at its branch points, so its
-# root drives up to 32 branches, over the kit's fanout limit of 8. Such a root gets one more level:
-# its loads are halved across their longer side until each part has at most eight, and each part
-# gets a buffer at its centre. Buffers at every branch point instead added about 0.7 ns to every
-# region.
+# root can drive more than eight branches. Such a root gets one more level, one buffer for each
+# group of at most eight.
 set split_buffers 0
-
-
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
@@ -538,13 +625,13 @@ foreach inst [$block getInsts] {
   if {[llength $loads] <= $max_clock_fanout} {
     continue
   }
-  foreach group [split_loads $loads] {
+  foreach group [split_loads $loads $max_clock_fanout] {
     set pins {}
     foreach iterm $group {
       lappend pins [get_pins [pin_name $iterm]]
     }
     lassign [centroid $group] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_split -net_name clock_split_net
     incr split_buffers
@@ -552,44 +639,55 @@ foreach inst [$block getInsts] {
 }
 puts "fanout limit: $split_buffers buffers"
 
-# STRAY SINKS
-# The tree builder hangs an odd register on a branch buffer one level above the leaves, where it
-# arrives about 0.15 ns before its neighbours. Each such sink gets a leaf buffer of its own.
-set stray_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  set branches 0
-  set sinks {}
-  foreach iterm [load_pins $net] {
-    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-      incr branches
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  if {$branches == 0 || [llength $sinks] == 0} {
-    continue
-  }
-  foreach iterm $sinks {
-    lassign [pin_location $iterm] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [get_pins [pin_name $iterm]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_stray -net_name clock_stray_net
-    incr stray_buffers
-  }
-}
-puts "stray sinks: $stray_buffers buffers"
-
-# REGION BALANCE
-# Branches differ in depth, so the shallow ones reach their registers early. Each branch root gets
-# buffers ahead of it for the time that its sinks are early on average against the latest branch,
-# and the arrivals are measured again for the log.
+# BUFFER SIZES
+# Every tree buffer starts at the smallest size and grows one size at a time while the slew at any
+# pin that it drives is over its target at the slow corner.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+detailed_placement
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [load_pins [[$inst findITerm X] getNet]] {
+    set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew at [pin_name $iterm]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach entry $clock_buffers {
+    lassign $entry inst target
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size < [llength $sizes] - 1 && [worst_load_slew $inst] > $target} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr grown
+    }
+  }
+  puts "buffer sizes, round $round: $grown buffers grown"
+  if {$grown == 0} {
+    break
+  }
+}
+set size_counts [dict create]
+foreach entry $clock_buffers {
+  lassign $entry inst target
+  dict incr size_counts "[[$inst getMaster] getName] at [format %.2f $target] ns"
+}
+dict for {key count} $size_counts {
+  puts "  $count x $key"
+}
+detailed_placement
+
+# REGION BALANCE
+# Regions differ in the wire from their tap and in their load, so an early region gets buffers ahead
+# of its root for the time that its sinks are early on average against the latest region.
 proc region_sinks {inst} {
   set sinks {}
   set pending [list $inst]
@@ -642,30 +740,32 @@ set balance_stage 0.13
 set balance_buffers 0
 set means [region_means $region_roots]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
+set earliest [tcl::mathfunc::min {*}[dict values $means]]
+puts [format "regions before balance: means %.3f to %.3f ns" $earliest $latest]
 dict for {input mean} $means {
   set count [expr {int(round(($latest - $mean) / $balance_stage))}]
-  puts [format "region %s: mean %.3f ns, %d buffers" [pin_name $input] $mean $count]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$input getNet] getName] -load_pins [get_pins [pin_name $input]] \
       -location [root_location $input] -buffer_name clock_delay -net_name clock_delay_net
     incr balance_buffers
   }
 }
-dict for {input mean} [region_means $region_roots] {
-  puts [format "region %s after balance: mean %.3f ns" [pin_name $input] $mean]
-}
+set means [region_means $region_roots]
+puts [format "regions after balance: means %.3f to %.3f ns, %d buffers" \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $balance_buffers]
 puts "region balance: $balance_buffers buffers"
 detailed_placement
 check_placement -verbose
 
 # CLOCK ROUTING RULE
-# The trunk and H-tree nets are the longest clock wires, so they route at twice the width and
-# spacing of Metal2 to Metal5. Every routing layer is written out, because a layer left out of the
-# rule takes the default width.
-create_ndr -name clock_double \
-  -width {Metal1 0.16 Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 1.64 TopMetal2 2.00} \
-  -spacing {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 1.64 TopMetal2 2.00}
-set rule [$block findNonDefaultRule clock_double]
+# The trunk and H-tree nets keep the default width, because their wire resistance is small against
+# their drivers', and route at twice the default spacing on Metal2 to Metal5 to cut their coupling
+# capacitance. Every routing layer is written out, because a layer left out of the rule takes the
+# default width.
+create_ndr -name clock_spacing \
+  -width {Metal1 0.16 Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20 TopMetal1 1.64 TopMetal2 2.00} \
+  -spacing {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28 TopMetal2 2.00}
+set rule [$block findNonDefaultRule clock_spacing]
 set rule_nets 0
 foreach net [$block getNets] {
   if {[string match clock_trunk_* [$net getName]] || [string match clock_htree_* [$net getName]]} {

@@ -7,6 +7,26 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# GOALS
+# Release 1.3 chooses the mapping of each unit from placed timing and rebuilds the clock tree without
+# giving margin away: fewer synthesized cells than release 1.2's 55,325, and a setup goal of 5% of
+# the period.
+[[goal]]
+figure = "synth_cells"
+max = 55324
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.43
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.2
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.5
+
 # CORNERS
 # The pad cells come from the kit's I/O library at the matching core supply.
 [[corner]]

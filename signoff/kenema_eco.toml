@@ -70,6 +70,28 @@ max = 4.85
 figure = "power_mw"
 min = 85.0
 
+# Release 1.3 takes power out of the block without giving margin away. The virus power goal is 10%
+# under release 1.2's 98.3 mW, and the setup goal is 5% of the period.
+[[goal]]
+figure = "power_mw"
+max = 88.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 27.0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.43
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.2
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.5
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
