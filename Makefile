@@ -59,8 +59,9 @@ ci: model-test function assertions assertions-case flow-ci prove-scan prove-scan
 # own sign-off, each run even when an earlier one fails. The level's sign-off builds nothing, so it
 # runs beside the ECO; the own checks follow it, since the IR map reads its drop files, and last
 # come the ECO's maps, its bad inputs, its scan description, the chain test and memory BIST on its
-# netlist with the drop of each BIST group, and the drop of each hot spot against its target. That
-# last make keeps going past a failed check, so that every one of them runs and shows. Only one
+# netlist with the drop of each BIST group, the drop of each hot spot against its target, and the
+# power breakdown of both databases with its bad inputs. That last make keeps going past a failed
+# check, so that every one of them runs and shows. Only one
 # make runs at a time, so no two write the same stage stamp.
 OWN_CHECKS := assertions assertions-case scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
 
@@ -79,7 +80,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	cat build/signoff/full.log; \
 	[ "$$(cat build/signoff/full.rc 2>/dev/null)" = 0 ] || { echo "level sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory --keep-going eco-map eco-cases eco-scan eco-tests eco-targets || status=1; \
+	$(MAKE) --no-print-directory --keep-going eco-map eco-cases eco-scan eco-tests eco-targets power-breakdown power-breakdown-level power-breakdown-cases || status=1; \
 	exit $$status
 
 own-checks:

@@ -151,3 +151,98 @@ The change to two bands, one history macro, the rearranged tiers, the delay mapp
      - run "Closure by violation class": floorplan check and layout picture
 
 The reviewer also found statements that the change left stale. The specification now states that the built design has 53,072 cells against the statement's estimate of about 32,000, and nine memories against eleven, both because the sizing rule chose two bands.
+
+Review of the clock tree of release 1.3
+---------------------------------------
+
+The clock tree was rebuilt to be balanced by construction, and its structure was reviewed before it was built, by a reviewer who read only the requirements and the specification. The six findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - The upper pair node lies midway between the middle band and north channel rows, inside tier 2 at the corridor, where a hard blockage stands, and the halos leave no 12 um site for a 16x buffer. Sliding it along its row to the east column would lengthen every branch below it by 767 um and put the tree over its slew targets.
+     - serious
+     - The stage now tests a 16x buffer's whole footprint, 5 um clear of every halo and blockage, at each branch point, and stops when no set of rows has free branch points. On the release 1.2 placement the accumulators stand 100 um lower than the FFT banks, which leaves a site under ``u_fft_bank1``'s halo and west of accumulator 1's, and the pair nodes stand there at x = 1,245 um.
+     - clock tree stage log ("tap rows", "pair nodes at x") on each build
+   * - T-2
+     - The macro clock pins stay on the gates that the RTL names, so they see one cell and a long net where their flops see three cells, and the frame path's macros lie under several taps. The FFT banks' net would be at least 744 um, with 0.80 ns of transition.
+     - serious
+     - Each macro has a leaf buffer of its own under its gate's root buffer, so it sees the same three stages as a flop, and every buffer is sized to its slew target. The frame path's gate, whose seven macros span 2.2 mm, hangs from the row node above its tap, two stages earlier, because its wires take about two stages more. Clones for macros were not taken, because a clone that drives a macro is a latch that the RTL lacks.
+     - clock check at both corners (``make clock-check``, ``make eco-clocks``), hold in sign-off
+   * - T-3
+     - Halving puts any set of 257 to 512 sinks into 8 groups, so a tap with one front end's 300 flops and 25 free flops needs 9 roots, over the fanout limit of 8, and groups of 33 to 64 sinks get 8 leaf buffers of about 5 sinks each.
+     - moderate
+     - Every set is cut into the fewest groups of at most 64 and every group into the fewest clusters of at most 8, all within one sink of each other. Each tap has two buffers, each driving at most 8 roots, and the stage stops on a tap that would need more than 16.
+     - clock tree stage log ("regions", "fanout limit"), sign-off fanout check
+   * - T-4
+     - In shift mode the ADC and host trees hang from one buffer at the trunk end, about 0.6 ns ahead of the core tree's flops, and the chains cross domains.
+     - moderate
+     - Already in the flow: the shift repair stage delays the test clock muxes' feed until the two trees' mean arrival matches the core tree's, and shift hold is repaired after it.
+     - shift repair log ("test clock balance"), shift hold in sign-off
+   * - T-5
+     - The board driver takes 0.364 ns rising into the pad, so the pad level is 0.49 ns against its 0.45 ns budget, and the H-tree and gate levels are over their budgets too, though the total fits.
+     - minor
+     - The budgets are derived again from the built tree: pad 0.50, trunk 0.75, H-tree 1.05, gate 0.25 and leaves 0.55 ns, 3.10 ns in all against 3.5 ns.
+     - level table of the clock check on the release build
+   * - T-6
+     - On TopMetal1 the clock rule's 1.64 um spacing is the layer's default, so the trunk's run over ``u_fft_bank0`` gets no extra spacing.
+     - minor
+     - The rule takes 3.28 um on TopMetal1.
+     - clock tree stage (``clock_spacing``), sign-off routing check
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed after its sign-off. The findings and what closes each are below. Rows marked open stand as open items in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - ``make signoff`` had ended in ``SIGNOFF PASS`` from an empty folder only over four passes at four commits, never in one pass at one commit.
+     - moderate
+     - A clean checkout of commit aad257b, run outside these records, ran ``make signoff`` in one pass (301 minutes) and exited 0 with both configurations signed off. Open for release 1.3 until its release run is made the same way.
+     - release 1.3 release run (open)
+   * - R4-2
+     - The README was long and read as a build history, and the specification told the runs that led to the design.
+     - minor
+     - The README opens with the design, the picture and the table of targets, then the open items and how to build each view. The history went to the release notes and runs/.
+     - README, release notes, run record "Specification history: the states that led to the built design"
+   * - R4-3
+     - The clock level table came from the run "Sign-off parasitics in the flow", not from the release database (H-tree spread 0.98 ns there, 1.02 ns in the release build).
+     - minor
+     - Every generated table that a document quotes comes from the release build and names it.
+     - ``runs/clock_tree_levels.rst`` and the power breakdown tables, regenerated from the release build
+   * - R4-4
+     - ``signoff/kenema_eco.toml`` kept a stale comment, because the ECO's stamp read the whole file.
+     - minor
+     - The ECO's before run is stamped on the parsed tables that it reads, so a comment or goal edit rebuilds nothing, and the comment is current.
+     - run record "Route ECO: stop on router markers, ECO stamps, hot-spot targets in sign-off"
+   * - R4-5
+     - The route ECO stage did not stop on the markers of its detailed route and left one Metal4 spacing marker (0.40 um against the clock rule's 0.42 um) beside the history macro.
+     - moderate
+     - The stage stops on any marker (``flow/markers.tcl``), seen to fail on release 1.2's report. The marker's cause, an H-tree branch run along the history macro's edge under a rule of doubled width, is gone with the new tree, whose branches lie inside the free bands at the default width.
+     - ``make eco-marker-case``, route ECO stages of the release build (open until that build)
+   * - R4-6
+     - ``make eco-targets`` failed on 6 of 12 named hot spots and was not among the checks of ``make signoff``.
+     - moderate
+     - It runs in ``make signoff``, and its targets follow the new level's before map. Open until the release build meets them or three attempts are listed.
+     - ``make eco-targets`` in the release run (open)
+   * - R4-7
+     - The pad level of the clock took 0.45 ns against its 0.35 ns budget.
+     - minor
+     - The budget is derived again from the pad cell and its load (specification, section "Clock tree"): the board's ``sg13g2_buf_4`` takes 0.36 ns into the pad's 0.22 pF and the pad cell at least 0.13 ns, so no first trunk stage can meet 0.35 ns, and the budget is 0.50 ns.
+     - level table of the clock check on the release build

@@ -160,7 +160,7 @@ if {[llength $unclocked]} {
 # that balance its branch, and its gate or region buffer, so the delay and the spread of every level
 # can be held to its budget. The balance cells have no budget of their own.
 set level_names {pad trunk htree balance gate leaves}
-set level_budget {pad 0.35 trunk 0.8 htree 1.2 balance 0.0 gate 0.3 leaves 0.5}
+set level_budget {pad 0.50 trunk 0.75 htree 1.05 balance 0.0 gate 0.25 leaves 0.55}
 
 proc stage_level {cell} {
   set name [get_full_name $cell]
