@@ -2,17 +2,9 @@
 
 Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. It takes a 14-bit, 100 MSPS ADC stream, mixes it into two harmonic bands (N_BANDS = 2, chosen by measured cell count), decimates each to 781.25 kSPS complex, windows it, runs a 512-point FFT every 128 samples and integrates the power spectrum in two-port SRAM. A fitter finds the two betatron sidebands of each band, reports the tune and trims the band's NCO. Configuration, spectrum readout and memory BIST run over a byte-wide host link with framed packets.
 
+Release 1.2 (commit aad257b, run record "Clean checkout: make signoff from an empty build folder") is the signed-off release and can be rebuilt from its commit. Main is being changed toward release 1.3, which recovers power in the clock network and the logic mapping.
+
 ![Routed layout with pads, seal ring and fill](runs/layout.png)
-
-## Release 1.2
-
-Release 1.2 is the drop ECO database `kenema_eco` built on the level of the route ECO stage, flow at commit d3b2b72 (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"). One `make signoff RECORD=--record` pass at that commit ended in `SIGNOFF PASS` for both the level (30 checks passed) and the ECO database (30 checks passed), and the ECO database's `--release` run, after it, in `SIGNOFF PASS` (31 checks passed). The checkout kept by their content stamps every stage whose inputs were unchanged: synthesis to the fix stage from the third release build, the clock balance and the fix route's shift session from the fifth, the fix route's func session and the ECO's stages up to its func session from earlier passes of the same checkout. Every figure below comes from that checkout unless its row says otherwise. Commit d2d49d1 changes only how the route ECO stage's slew and capacitance stop is laid out and tested, and the databases that it builds are the same. It supersedes release 1.1, the fifth release build's ECO database, whose start level had missed hold at one endpoint.
-
-- Drop ECO `kenema_eco`, the database that is handed off: setup (+0.577 ns) and hold (+0.049 ns) met in both modes at every corner, no slew, capacitance or fanout pin over its limit, the drop goal met (4.616 mV against 4.85 mV), and DRC, LVS, frozen, routing, antennas, equivalence, rtl, crossings, the bench, power and the static drop pass. The own clock check passes on it: insertion 3.203 ns and skew 0.491 ns at the slow corner, 1.421 / 0.261 ns at the fast corner (`make eco-clocks`). The chain test through all four chains, the four-state simulation and the memory BIST of all nine macros pass on its netlist (`make eco-tests`, in the same pass), and `make handoff` built every view from it.
-- Level `kenema`: `SIGNOFF PASS` (30 checks passed): func setup +0.587 ns, hold +0.057 ns (shift, fast corner), no slew, capacitance or fanout pin over. All 14 own checks pass in the same pass (`make own-checks`). A clone that started from an empty `build/` ran `make signoff RECORD=--record` to its end at d2d49d1 (run record "Clean checkout: make signoff from an empty build folder"): both sign-off runs ended in `SIGNOFF PASS` with the same figures, all 14 own checks and the ECO's checks passed, and both databases came out byte for byte the same as this build's (equal MD5 sums; the GDS streams equal but for their dates).
-- New in this release: the ECO runs the flow's route ECO stage on its routed database. A pin over its slew or capacitance limit on the extracted wires gets a buffer after its driver. The ECO's first build on this level had missed capacitance at one macro output (72.9 fF against 64 fF), on wires that its global route had put under its margin.
-
-What closed the level's setup and the ECO's: the detailed route of a net that crosses a macro tier can come out far longer than the global route that repair reads, and single-strength drivers lose about 4.3 ns per pF of it at the slow corner. Each func round of the fix route and of the ECO now gives every driver of strength 1 or 2 on a path within 1.0 ns of failing, loaded over 40 fF, a stronger cell or a 4x buffer (`flow/route_margin.tcl`). The RTL was frozen at commit 07ab48a; the only RTL changes since are the packet engine's and the power accumulator's assertions, which synthesis ignores.
 
 ## Targets and measured results
 
@@ -43,20 +35,25 @@ Both databases come from one checkout at commit d3b2b72 and one `make signoff RE
 | DRC (main rules, density), LVS | clean | 0 markers, 27 of 27 LVS items on both | d3b2b72, sign-off |
 | Scan shift, BIST, four-state simulations on the final netlist | pass | all three pass on the ECO netlist and on the level's | `make eco-tests` on the ECO netlist; level `make own-checks` |
 
+The history of each release is in the release notes, and every run that decided something has its record in `runs/`.
+
 ## Open items
 
-- `make signoff` from an empty folder ended in `SIGNOFF PASS` with every own check passing, but over four passes at four commits (e697f21, d3b2b72, fe1ca55, d2d49d1) in one clone, each resuming from the stages that the one before had built; it has not run from empty to end in one pass at one commit. The last pass, at d2d49d1, rebuilt the stages that the later commits changed (both route ECO stages) and ran both sign-offs and all checks (run record "Clean checkout: make signoff from an empty build folder").
-- The route ECO stage now stops on any marker that its detailed route leaves, so the drop ECO no longer builds past that stage on this level. On the release 1.2 ECO it leaves one Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule, which sign-off's routing check, holding such nets to the LEF's spacing, passed (run record "Route ECO: stop on router markers, ECO stamps, hot-spot targets in sign-off").
-- The ADC data setup at the pins is 5.37 ns against a limit of 6.0 ns on the release 1.2 ECO database (4.54 ns on the second release's). With the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and that delay lies on the ADC input paths.
-- One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (`doc/verification.rst`).
-- `make eco-targets` fails. The worst drop of each rail meets its target, but 6 of the 12 named hot spots (VDD-4, VDD-5 and VSS-4 to VSS-7) stay up to 0.17 mV above the targets that the before map gives them. This was so in the release 1.2 build and in the fifth. The ECO's goal, a worst VSS drop of 4.85 mV, is met.
-- The simulation cases ran on the level's netlist only. The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`); the level's own map is `runs/ir_map_release.png` (`make ir-map`); the layout picture is the ECO database.
+- The ECO's route ECO stage now stops on the one marker that release 1.2 left, a Metal4 spacing marker between the history macro and an H-tree net under the clock routing rule. Sign-off's routing check, which holds such nets to the LEF's spacing, passed it (run record "Route ECO: stop on router markers, ECO stamps, hot-spot targets in sign-off"). The rebuilt clock tree is to remove its cause.
+- The ADC data setup at the pins is 5.37 ns against a limit of 6.0 ns on the release 1.2 ECO database. With the test clock muxes' trees balanced to the core tree, the tester inputs need more shift-mode hold delay, and that delay lies on the ADC input paths.
+- One mutant (31, bit 10 of the frame count stuck at 0) shows only after 1,024 frames of one band, about 53 ms of simulated time, and three more change nothing that the pins show (verification, section "Mutants").
+- `make eco-targets` fails. The worst drop of each rail meets its target, but in the release 1.2 build 6 of the 12 named hot spots (VDD-4, VDD-5 and VSS-4 to VSS-7) stay up to 0.17 mV above the targets that the before map gives them. The ECO's goal, a worst VSS drop of 4.85 mV, is met.
+- The simulation cases ran on the level's netlist only.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci`: the reference model's tests, `signoff run signoff/kenema.toml --only lock,design,bench`, the flow from synthesis through global placement with the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` and `make gds` (flow stages, each rebuilt only when the content of its inputs changes), `make fix` (the repair stages on the routed database: the fix, the clock balance, the fix route in shift and func sessions, and the route ECO, which buffers any pin over its slew or capacitance limit and repairs the last hold misses on the extracted wires, and routes only the changed nets and the clock routing rule's nets again; the final views are taken from it), `make model-test`, `make mutants`, `make coverage`, `make eco` and `make eco-signoff` (the drop ECO on the final database, ending with the same route ECO stage on its routed database, and its sign-off), `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list in `build/handoff/`), and `make signoff`. It rebuilds the level to GDS, runs `signoff run signoff/kenema.toml` beside the ECO, then the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), then the ECO's maps, bad inputs and scan description, `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist) and last `make eco-targets` (the drop of each hot spot against its target from the before map). `make signoff RECORD=--record` also writes both sign-off runs' figures to `runs/signoff.csv`. In the third release build the level took 128 minutes from synthesis to its final route; in the fifth release build the clock balance, the fix route's two sessions and the final views took 97 minutes, and the route ECO stage takes about 10 minutes more. In the release 1.2 build the ECO took 77 minutes from its shift session to the end of its func session, with other runs beside it, and 15 more for its route ECO, views and GDS. Its sign-off took 39 minutes, with the level's sign-off (45 minutes) beside it. The own checks took 24 minutes and the ECO's checks 13.
+The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make fix`, `make final` and `make gds`, and each is rebuilt only when the content of its inputs changes. `make fix` runs the repair stages on the routed database (the fix, the clock balance, the fix route in shift and func sessions, and the route ECO), and the final views are taken from it. `make eco` and `make eco-signoff` build the drop ECO on the final database and sign it off. `make handoff` writes GDS, LEF, Liberty and SPEF per corner, netlists, SDC and the pad list to `build/handoff/`. Other targets are `make model-test`, `make mutants` and `make coverage`.
+
+`make signoff` rebuilds the level to GDS and runs `signoff run signoff/kenema.toml` beside the ECO. It then runs the own checks (`make own-checks`: the RTL assertions, scan shift, BIST and four-state simulations on the final netlist, utilization, clock insertion and skew, the IR map, the BIST IR drop and the bad-input cases), the ECO's maps, bad inputs and scan description, `make eco-tests` (the chain test, the four-state simulation and the memory BIST with each group's drop on the ECO netlist) and last `make eco-targets`. With `RECORD=--record` it also writes both sign-off runs' figures to `runs/signoff.csv`. A clean checkout of aad257b ran `make signoff` in one pass in 301 minutes on a 15-core machine and exited 0, with `SIGNOFF PASS` for the level and the ECO and every check passing. That run was made outside this repository's run records, and the release 1.3 run will be made the same way.
+
+The IR maps before and after the ECO, on one scale, are `runs/ir_eco_release.png` (`make eco-map`), and the level's own map is `runs/ir_map_release.png` (`make ir-map`). The layout picture is the ECO database.
 
 ## Tools
 
