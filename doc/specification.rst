@@ -3,7 +3,7 @@ Kenema-SSP specification
 
 Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. A 14-bit, 100 MSPS ADC sample stream is split into N_BANDS harmonic bands, two in this design (see "Sizing"). Each band is mixed to baseband, decimated by 128 to 781.25 kSPS complex, windowed, transformed by a 512-point FFT every 128 samples and integrated as a power spectrum. A fitter finds the two betatron sidebands of every band, reports the tune and trims the band's NCO. A byte-wide host link carries configuration, spectrum readout and memory BIST commands, as defined in the interface note.
 
-The RTL is frozen. It has not changed since commit 07ab48a, and the first pass through routing and sign-off called for no change to it: the setup miss of review finding R3-4 closed by timing repair after the clock tree. From the freeze on, every RTL change names its reason (a report, a review finding or a failing test).
+The RTL is frozen at commit 07ab48a. Every RTL change after the freeze names its reason (a report, a review finding or a failing test), and the only ones so far are the assertions of the packet engine and the power accumulator, which synthesis ignores.
 
 Arithmetic
 ----------
@@ -176,7 +176,7 @@ Power pass    512                 FFT buffer B, accumulator port A   accumulator
 
 During the load the FFT engine is otherwise idle, so the butterfly's multipliers apply the window. A butterfly issues its reads in step 0 and loads its results into the bank input registers in step 6. A stage starts only when the previous one has drained, because its scaling depends on every output of that stage. A stage therefore takes 256 + 7 cycles, and the transform 9 x 263 + 1 = 2,368 cycles.
 
-The testbench reports the longest frame of the workload run as ``FIGURE frame_cycles``, and that figure must not exceed 4,000. At commit 9b3fcf5 it is 3,417 cycles (``bench_frame_cycles``), that is 512 + 2,368 + 512 = 3,392 cycles plus pipeline fill and the cycles that the loader loses to history writes.
+The testbench reports the longest frame of the workload run as ``FIGURE frame_cycles``, and that figure must not exceed 4,000. In the release 1.2 sign-off it is 3,417 cycles (``bench_frame_cycles``), that is 512 + 2,368 + 512 = 3,392 cycles plus pipeline fill and the cycles that the loader loses to history writes.
 
 Nine stages, an odd number, leave the result in the buffer opposite to the one loaded. Every frame is therefore loaded into buffer A and read out of buffer B. The scheduler starts the next load when the current power pass starts, and holds the next transform until that pass has ended, so the next frame's stage 0 writes B only after the power pass has read it. With the load overlapping the power pass, frames follow each other about every 2,970 cycles.
 
@@ -358,36 +358,12 @@ We fix the outline at RTL freeze from the measured standard-cell area, with the 
 
     core area = (standard cells + macros) / 0.53, core side = sqrt(core area)
 
-Until the tree and repair exist, the flow takes the cells of the synthesized netlist, with the scan flops swapped in and the buffers of ABC removed. It adds 15% of that area for the tree and repair and 2,300 ``sg13g2_dlygate4sd3_1`` for the macro hold (see "Timing budgets"). At two bands this gives:
-
-======================================  ==============
-Item                                    Area (um2)
-======================================  ==============
-standard cells (53,072, scan included)  772,249
-tree and repair, 15%                    115,837
-hold delay cells, 2,300 x 16.33         37,558
-nine macros                             726,972
-total                                   1,652,616
-======================================  ==============
-
-The core area is 1,652,616 / 0.53 = 3.118 mm2, and the core is 1,765.92 um wide and 1,769.04 um (468 rows) high. The seal ring margin, the bond pads, the pad cells and the core ring take 355 um inside each die edge, which would make a 2,476 um die. The die is therefore set by the pads at 2,526 um (see "Pins and pad ring"), and the core is centred in it, about 380 um from each edge. The 15% allowance is an estimate until the clock tree and repair are built. If the tiers below do not fit the measured outline, we rearrange the tiers and keep the utilization. Since flops take their register's name before mapping (commit 407b8a6), synthesis gives 770,329 um2 of cells, and the core is 1,764.96 um by 1,765.26 um in the same die.
+Until the tree and repair exist, the flow takes the cells of the synthesized netlist, with the scan flops swapped in and the buffers of ABC removed. It adds 15% of that area for the tree and repair and 2,300 ``sg13g2_dlygate4sd3_1`` of 16.33 um2 for the macro hold (see "Timing budgets"). The netlist that fixes the outline, and the core that it gives, are in "Outline at RTL freeze". The seal ring margin, the bond pads, the pad cells and the core ring take 355 um inside each die edge, so that core alone would need a die of about 2,475 um. The die is therefore set by the pads at 2,526 um (see "Pins and pad ring"), and the core is centred in it, about 380 um from each edge. If the tiers below do not fit the outline, we rearrange the tiers and keep the utilization.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first ``make signoff`` (commit 78806df, recorded among the runs) replaces the estimate with measured areas. The standard cells include the clock tree, the region gates and buffers, repair, hold delay and antenna cells, and exclude fill:
-
-======================================  ==============
-Item                                    Area (um2)
-======================================  ==============
-standard cells, measured                1,012,640
-nine macros                             726,972
-total                                   1,739,612
-======================================  ==============
-
-At 53% the core area is 1,739,612 / 0.53 = 3,282,287 um2, a square of 1,811.71 um on a side, against the 1,765.92 um by 1,769.04 um that the placement used (55.69%). The seal ring, bond pads, pad cells and core ring take about 380 um inside each die edge, so the die becomes 2 x 380 + 1,812 = 2,572 um, and the core, no longer the pads, sets it. That run alone would have set a core of 1,811.71 um square in a die of 2,572 um square.
-
-Of the measured cells, 117,410 um2 were 7,190 delay cells, most of them from a shift hold repair with 0.4 ns of margin that the run used. The routed database before that change had 910,223 um2 of cells, which gives a core of 1,757.57 um in the pad-limited die of 2,526 um, and that outline joined the specification's limits as the goal ``die_area_um2`` of at most 6,381,000 um2. With the margin back at 0.1 ns and the scan inputs given their own delay cells, the last flow (commit e47d031) measures 901,970 um2 of cells, 52.28% of its core of 1,764.96 um by 1,765.26 um, and 53% of these cells would need a core of 1,753.13 um in the same die.
+The routed database of the run "First routed database" had 910,223 um2 of standard cells, which with the nine macros gives a core of 1,757.57 um in the pad-limited die of 2,526 um, and that outline joined the specification's limits as the goal ``die_area_um2`` of at most 6,381,000 um2.
 
 The release 1.2 netlist (commit d2d49d1) fixes the outline that the flow keeps from then on. Its sizing step measured 769,930 um2 of cells, and with the 15% allowance, the 37,558 um2 of hold delay cells and the nine macros the placed area is 1,649,950 um2. At 53% that is a square of 1,764.40 um, which the 0.48 um columns and 3.78 um rows round up to a core of 1,764.48 um by 1,765.26 um (3,676 columns, 467 rows), centred in the pad-limited die of 2,526 um. The flow takes this core as a setting and no longer derives it from the netlist, so a netlist that maps smaller fills the core less and leaves the die and the pad ring as they are. With the mapping by unit (see "Mapping in the flow") the same estimate fills the core to 52.9%, and the placed design, before the tree and repair, to 49.4%. The floorplan check fails when the core or the die differs from this outline or when the placed design fills more than 53% of it. ``make utilization`` fails on the same outline rule and when the routed design is more than 2 points above 53%, because the tree, repair and hold cells are then in place.
 
@@ -438,34 +414,43 @@ Halos are 40 um on every side of a macro. The gaps between macro sides in tiers 
 Routing
 ~~~~~~~
 
-Signals and the clock route on Metal2 to TopMetal1. TopMetal2 carries the grid and the bond pads. The SRAMs block Metal1 to Metal3 and most of Metal4, and no Metal4 track runs free across a macro, so over a tier the only vertical layer is TopMetal1, at one 1.64 um wire every 3.28 um between the grid's straps. Without it every net between the north channel and the middle band went around tier 2, which spans the core, and 444 routed nets were longer than twice their half-perimeter (the first ``make signoff``).
+Signals and the clock route on Metal2 to TopMetal1. TopMetal2 carries the grid and the bond pads. The SRAMs block Metal1 to Metal3 and most of Metal4, and no Metal4 track runs free across a macro, so over a tier the only vertical layer is TopMetal1, at one 1.64 um wire every 3.28 um between the grid's straps. Without it every net between the north channel and the middle band would go around tier 2, which spans the core.
 
 In a placement without the corridor about 390 nets cross tier 2, 200 of them within 400 um of its middle, where the fitter and register file meet the accumulators. TopMetal1 over the tier takes about 60 of them in global routing, so the rest need Metal2 and Metal4. The 70.6 um corridor gives about 200 vertical tracks on those two layers after the router's reductions.
 
-Global routing takes the Metal4 capacity over each macro to zero. The macro's own blockages leave about half of each routing cell free, but in pieces that no track crosses, so the global router went straight over the tiers while the detailed router went around them: the first sign-off flow estimated -0.04 ns at global route and measured -2.20 ns routed.
+Global routing takes the Metal4 capacity over each macro to zero. The macro's own blockages leave about half of each routing cell free, but in pieces that no track crosses. Counted as capacity, they let the global router go straight over the tiers while the detailed router goes around them, so repair would read routes far shorter than the built ones.
 
-The clock may use TopMetal1 as well. Held to Metal5, the H-tree's vertical branches went around the tiers, up to 2.4 times their half-perimeter, and their spread was the named source of the 0.80 ns skew of commit e47d031.
+The clock may use TopMetal1 as well, because held to Metal5 its vertical wires go around the tiers and spread the skew.
 
 Parasitics
 ~~~~~~~~~~
 
 Every estimate and extraction in the flow uses the parasitics that sign-off times with (``flow/kit_rc.tcl``):
 
-- Via1 to Via4 take the technology LEF's 20 ohm a cut, TopVia1 4 ohm and TopVia2 2.2 ohm. The platform's wire model sets one tenth of that, and because ``set_layer_rc -via`` writes the technology layer, every later extraction in the session read it too.
+- Via1 to Via4 take the technology LEF's 20 ohm a cut, TopVia1 4 ohm and TopVia2 2.2 ohm. The platform's wire model sets one tenth of that, and because ``set_layer_rc -via`` writes the technology layer, every later extraction in the session would read it too.
 - Wire capacitance is 1.12 times the extracted value at the slow corner and 0.88 times at the fast corner, the kit's RC corners, which sign-off applies through the SPEF's ``C_UNIT``.
-- A net that has an instance's name (a clock tree buffer and the net that it drives) gets a suffix before extraction, since OpenSTA reads such a SPEF net as a pin and drops its parasitics (``STA-1652``). Fifty H-tree and region nets were lost so in the fix stage of commit e47d031.
+- A net that has an instance's name (a clock tree buffer and the net that it drives) gets a suffix before extraction, since OpenSTA reads such a SPEF net as a pin and drops its parasitics (``STA-1652``).
 
-On the routed database of commit e47d031 the fix stage read -0.61 ns without these and -1.47 ns (TNS -51.01 ns) with them, which is the sign-off figure to the picosecond.
+With these settings the flow's own extraction reads the sign-off command's setup slack and TNS to the picosecond (run record "Sign-off parasitics in the flow").
 
 Fix stage
 ~~~~~~~~~
 
-The detailed route is followed by a fix stage in two sessions. Routing only the changed nets again left router violations beside the new cells that further rounds did not clear, so the die is routed again whole. The first session (``flow/fix.tcl``) removes every signal and clock wire, routes the die globally and reads the extracted route over that estimate, at each corner's capacitance. It repairs slew, capacitance and fanout, then setup with a 0.2 ns margin and func hold with 0.08 ns, and legalizes only the new and resized cells. A net that repair changes takes its global route's parasitics, since a placement estimate runs straight over the tiers. The second session (``flow/fix_route.tcl``) routes the die globally, repairs shift hold on that route with a 0.1 ns margin, gives each scan data input that hold repair leaves behind one delay cell per 0.15 ns of miss, and routes the whole die again in detail.
+The detailed route is followed by the repair stages of ``make fix``, each on the extracted wires of the route before it:
+
+- The fix stage (``flow/fix.tcl``) removes every signal and clock wire, routes the die globally and reads the extracted route over that estimate, at each corner's capacitance. It repairs slew, capacitance and fanout, then setup with a 0.2 ns margin and func hold with 0.08 ns, and legalizes only the new and resized cells. A net that repair changes takes its global route's parasitics, since a placement estimate runs straight over the tiers.
+- The clock balance stage (``flow/clock_balance.tcl``) balances the clock regions again on the first route's extracted clock wires, before either mode repairs hold (see "Balance").
+- The fix route (``flow/fix_route.tcl``) has one session per mode, each in rounds on fresh global routes, and repairs slew, capacitance (40% margin) and fanout in every round. The shift session repairs hold with a 0.1 ns margin and gives each scan data input that hold repair leaves behind one delay cell per 0.15 ns of miss. The func session repairs setup to a 0.5 ns margin and hold with 0.08 ns, and its rounds go on until a fresh global route reads at least 0.2 ns of setup slack and no hold miss. It then routes the whole die again in detail, with antenna rounds and fill.
+- The route ECO stage (``flow/route_eco.tcl``) repairs the last func hold misses on the extracted wires of the fix route with a 0.05 ns margin at the fast corner, and gives a pin over its slew or capacitance limit a buffer after its driver. Only the nets of new and resized cells and the nets under the clock routing rule are routed again. The stage stops on a pin still over its limit, on a driver without whole parasitics and on any marker that its detailed route leaves.
+
+The fix route routes the die again whole, because routing only the changed nets after the fix stage left router violations beside the new cells that further rounds did not clear. The route ECO stage changes few enough cells to route only their nets.
+
+In each func round of the fix route and of the drop ECO, every driver of strength 1 or 2 on a path within 1.0 ns of failing whose net loads it with more than 40 fF is made stronger (``flow/route_margin.tcl``). Buffers and inverters become 4x cells and other gates their 2x cell, and a gate with no stronger cell, or one that is already 2x, gets a 4x buffer after it once its load passes 80 fF. The detailed route of a net that crosses a macro tier can come out far longer than the global route that repair reads, and at the slow corner a single-strength cell's delay grows by about 4.3 ns per pF of load, a 2x cell's by 2.2 and a 4x cell's by 1.1.
 
 Trial placement
 ~~~~~~~~~~~~~~~
 
-Global placement of commit e47d031, with the scan chains stitched and the placement repair done, leaves these densities before the clock tree, the repair after it and the hold cells. The density of each band is its cell area over the area that macros, halos and hard blockages leave free (``flow/density.py``):
+Global placement in the run "Closure by violation class", with the scan chains stitched and the placement repair done, leaves these densities before the clock tree, the repair after it and the hold cells. The density of each band is its cell area over the area that macros, halos and hard blockages leave free (``flow/density.py``):
 
 ======================================  =======  ========
 Band                                    Cells    Density
@@ -477,9 +462,7 @@ south strip with the rest of tier 4     16,815   0.38
 east column                             5,203    0.48
 ======================================  =======  ========
 
-The first placement of commit 07ab48a, before the column ran whole, filled the same bands to 0.36 to 0.45 and counted no cell in the column, whose units then spread into the channels beside it.
-
-Timing after placement, at the slow corner with ideal clocks and placement parasitics, was -1.04 ns for func setup and +21.13 ns for shift setup on commit e47d031. The func miss is left to the timing repair after the clock tree, which met it with placement estimates, and to the repair after global routing (+0.04 ns there). The routed figures are in the run record "Closure by violation class".
+In the same run, timing after placement at the slow corner with ideal clocks and placement parasitics read -1.04 ns for func setup and +21.13 ns for shift setup. The func miss at placement is left to the timing repair after the clock tree and after global routing.
 
 Clock tree
 ----------
@@ -556,7 +539,7 @@ The taps agree by construction, but the regions below them still differ in the w
 Power grid and IR drop
 ----------------------
 
-The limit is 2% per rail at 1.25 times power-virus power, so the virus run itself must stay under 2% / 1.25 = 1.6%, 19.2 mV at 1.2 V. The design is flat, so this level holds the whole of that figure. The virus is the workload run: every band fed full-scale noise, frames back to back and GATES_OPEN set. The first estimate of virus power, made for three bands, is 40 to 60 mW (about 35 to 50 mA), a third of it in the SRAMs. The sign-off command's power analysis of the workload run on the first routed database replaces it: 70.8 mW at the typical corner, 31.5 mW of it in the clock network. That is more than the estimate, because two bands need 53,072 cells where the estimate assumed 33,400 at three (review finding R3-5).
+The limit is 2% per rail at 1.25 times power-virus power, so the virus run itself must stay under 2% / 1.25 = 1.6%, 19.2 mV at 1.2 V. The design is flat, so this level holds the whole of that figure. The virus is the workload run: every band fed full-scale noise, frames back to back and GATES_OPEN set. The grid below was sized for the estimate of virus power made for three bands, 40 to 60 mW (about 35 to 50 mA), a third of it in the SRAMs. The sign-off command reads 98.3 mW at the typical corner on the release 1.2 ECO database, 36.7 mW of it in the clock network (run record "Power breakdown of release 1.2"). That is more than the estimate, because two bands take about 55,000 cells where the estimate assumed 33,400 at three (review finding R3-5). The drop stays far under the limit all the same, at 4.616 mV (VSS) on that database.
 
 The grid has:
 
@@ -578,9 +561,9 @@ total                                    19
 
 At 50 mA each of the six ``VDD`` pads carries about 8 mA, so a pad and its path into the mesh may have about 0.6 ohm. The Via1 to Via4 cuts are 20 ohm each, so a single-cut stack from Metal5 to Metal1 is 80 ohm against 0.1 ohm a square for the wires. Cut counts, not wire widths, therefore set the local drop, and a stack that carries 25 uA with one cut per level already uses 2 mV of the 8 mV share.
 
-The first routed database is expected to show hot spots along the clock trunk, where buffers bunch, and in the FFT and mixer areas, which draw the most current. The NCO and CIC loops and the read-add-write of the accumulators have a fixed length (see "Timing budgets"), so pipelining cannot move these paths away. The ECO (``kenema_eco``) adds straps and vias there and spreads the bunched clock buffers, with logic, pins and outline frozen, and IR maps are taken before and after.
+The hot spots of the routed level lie along the clock trunk, where buffers bunch, and in the FFT and mixer areas, which draw the most current. The NCO and CIC loops and the read-add-write of the accumulators have a fixed length (see "Timing budgets"), so pipelining cannot move these paths away. The drop ECO (``kenema_eco``) adds straps and via stacks at the hot spots and spreads the bunched clock buffers, with logic, pins and outline frozen, and IR maps are taken before and after. Its goal is a worst drop of 4.85 mV, set on the level of the third release build at its 5.289 mV (VSS) less half of its 0.87 mV in Metal5, the via stacks and the rails.
 
-Memory BIST runs in three groups: the four FFT banks, then the FIR line, the window table and the two accumulators, then the history. It makes one access a cycle in every selected macro. Our first estimate, from the access energies of the kit's typical Liberty files, put the history group lowest, at about 9 mW of SRAM power. A gate-level BIST run on the placed netlist (``scripts/bist.py``, activity read by OpenSTA) puts it highest instead:
+Memory BIST runs in three groups: the four FFT banks, then the FIR line, the window table and the two accumulators, then the history. It makes one access a cycle in every selected macro. A gate-level BIST run on the placed netlist (``scripts/bist.py``, activity read by OpenSTA) gives the power of each group, and the history group draws the most:
 
 =====================================  ======================  ========================  ======================
 Group                                  Total, slow corner      Total, typical corner     Macros, slow corner
@@ -590,7 +573,7 @@ FIR line, window and accumulators      14.4 mW                 20.0 mW          
 histories                              18.1 mW                 23.4 mW                   7.8 mW
 =====================================  ======================  ========================  ======================
 
-Every group stays well below the 70.8 mW of the workload run on the first routed database, which the sign-off command computed at the typical corner. ``scripts/bist_ir.tcl`` reads the static drop of each BIST window from the same VCD and holds it to the same limit.
+Every group stays well below the 98.3 mW of the virus window. ``scripts/bist_ir.tcl`` reads the static drop of each BIST window from the same VCD and holds it to the same limit.
 
 Sizing
 ------
