@@ -336,5 +336,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      -
      - 51,189 logic, 54,551 synthesized (2 bands)
      - 767,136
+   * - :doc:`25_specification_history`
+     - 96465b8, specification as it stood (no run)
+     - none, passages of earlier states moved out of the specification
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The bench runs are recorded in :doc:`bench`.
