@@ -30,7 +30,7 @@ Held to Metal5, the H-tree's vertical branches went around the macro tiers: ``cl
      - 1.52 / 0.53 ns
      - 1.345 / 0.210 ns
 
-The H-tree level still spreads by 0.98 ns at the slow corner, and the delay cells take up 1.25 ns of it (``runs/clock_tree_levels.rst``).
+The H-tree level still spreads by 0.98 ns at the slow corner, and the delay cells take up 1.25 ns of it (the tables "Clock tree levels").
 
 Fix stage
 ---------
