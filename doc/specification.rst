@@ -634,7 +634,7 @@ total                                           39,371   5,520  619,780     49,0
 
 Three bands take 49,058 cells and 760,805 um2. Each band adds 9,687 cells. About 7,500 of them are in the front ends, and most of the rest in the FIR, the history writer, the power accumulator, the fitter and the register file. Four bands would come to about 58,700 cells, which is an extrapolation from that step and was not synthesized. Two bands lie nearest 32,000, so N_BANDS is 2.
 
-The statement of work expects about 32,000 cells and eleven SRAMs, both figures of the three-band plan. The built design departs from both: it has 53,072 standard cells at two bands with the delay mapping, and nine memories, because the sizing rule chose two bands and one history macro holds both of them.
+The statement of work expects about 32,000 cells and eleven SRAMs, both figures of the three-band plan. The built design departs from both: it has 54,551 synthesized cells at two bands (see "Mapping in the flow"), and nine memories, because the sizing rule chose two bands and one history macro holds both of them.
 
 The front end is the main gap between the estimate and the result (7,434 cells a band against 4,500), while the average cell is smaller than planned (15.7 um2 without scan against 22 um2).
 
@@ -650,9 +650,9 @@ b78fa92  2               52,450
 07ab48a  1               52,237
 =======  ==============  ===========
 
-Both counts leave out ABC's buffers, as above. At commit 07ab48a the flow's sizing step, after it removes ABC's buffers and adds tie cells, counts 53,072 standard cells with 772,249 um2 including the scan flops, and "Floorplan" derives the outline from those. Three bands would come to about 64,000 cells with this mapping, so two bands stay nearest 32,000 and N_BANDS stays at 2.
+Both counts leave out ABC's buffers, as above. At commit 07ab48a the flow's sizing step, after it removes ABC's buffers and adds tie cells, counted 53,072 standard cells with 772,249 um2 including the scan flops, and the outline fixed at RTL freeze follows from those (see "Outline at RTL freeze"). Three bands would come to about 64,000 cells with this mapping, so two bands stay nearest 32,000 and N_BANDS stays at 2.
 
-From commit 9c8e77b the mapping is chosen per unit from placed timing. A unit, with every module below it, keeps the delay-first script only when its worst func setup path at placement with ABC's own area-first script has less than 0.870 ns of slack, a tenth of the core period. The slack is read at the slow corner with placement parasitics and ideal clocks, as in the flow's placed timing report (``make unit-timing``). A path counts for a unit when it passes through one of the unit's logic cells. Flops, clock gates and macros are mapped outside ABC, and every buffer at placement comes from repair, so a path that only starts or ends at one of them is left to the units whose logic it crosses. Every other unit takes ABC's own script at the core period. The flow's synthesis settings list the delay-first units, each with its area-first slack.
+The mapping is chosen per unit from placed timing. A unit, with every module below it, keeps the delay-first script only when its worst func setup path at placement with ABC's own area-first script has less than 0.870 ns of slack, a tenth of the core period. The slack is read at the slow corner with placement parasitics and ideal clocks, as in the flow's placed timing report (``make unit-timing``). A path counts for a unit when it passes through one of the unit's logic cells. Flops, clock gates and macros are mapped outside ABC, and every buffer at placement comes from repair, so a path that only starts or ends at one of them is left to the units whose logic it crosses. Every other unit takes ABC's own script at the core period. The flow's synthesis settings list the delay-first units, each with its area-first slack.
 
 The area-first slacks come from a placement of the whole design mapped area-first, in the frozen outline. Eleven units fall under the limit, and they hold 93% of the delay-first logic. The run record "Mapping by unit from placed timing" gives every unit's paths.
 
