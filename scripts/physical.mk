@@ -124,7 +124,7 @@ power-breakdown-cases: $(ECO_DATABASE)
 	done
 	@rm $(BREAKDOWN_CASES)_figures_off/report.json
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"].update(json.load(open(sys.argv[2]))); json.dump(report, open(sys.argv[3], "w"))' \
-	  $(ECO_SIGNOFF_OUT)/report.json tests/cases/power_figures_off.json $(BREAKDOWN_CASES)_figures_off/report.json
+	  $(ECO_SIGNOFF_OUT)/report.json tests/cases/power_figures_off.figures $(BREAKDOWN_CASES)_figures_off/report.json
 	@rm $(BREAKDOWN_CASES)_stray_clock_cell/power/clocks.log
 	cat $(ECO_SIGNOFF_OUT)/power/clocks.log tests/cases/power_stray_clock_cell.log > $(BREAKDOWN_CASES)_stray_clock_cell/power/clocks.log
 	$(call expect_failure,power_figures_off,the group sums disagree,\
