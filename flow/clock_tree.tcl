@@ -675,6 +675,24 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+# The buffers of one H-tree level take the size of the strongest among them, so that the taps agree.
+# Sized one by one, a half-row node and a tap buffer with light loads came out at 4x and 8x, and that
+# tap's regions took the clock 0.2 ns after the others on the global route.
+for {set level 0} {$level <= 4} {incr level} {
+  set members {}
+  set strongest 0
+  foreach entry $clock_buffers {
+    set inst [lindex $entry 0]
+    if {[string match clock_htree_${level}_* [$inst getName]]} {
+      lappend members $inst
+      set strongest [expr {max($strongest, [lsearch -exact $sizes [[$inst getMaster] getName]])}]
+    }
+  }
+  foreach inst $members {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $strongest]]
+  }
+  puts "H-tree level $level: [llength $members] x [lindex $sizes $strongest]"
+}
 set size_counts [dict create]
 foreach entry $clock_buffers {
   lassign $entry inst target
