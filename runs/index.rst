@@ -346,5 +346,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      -
      -
      -
+   * - :doc:`26_clock_tree_by_construction`
+     - 96465b8 and 747e38d, clock tree by construction: trials on the release 1.2 placement, first build with the mixed mapping
+     - global route (first build stopped in detailed route)
+     - -1.00 (global route, after repair)
+     -
+     - +0.08 (global route)
+     -
+     -
+     - 54,551 synthesized (2 bands)
+     -
 
 The bench runs are recorded in :doc:`bench`.

@@ -1,0 +1,35 @@
+Clock tree balanced by construction
+===================================
+
+The release 1.2 tree reached its skew through delay rather than by construction. Its H-tree arrivals spread over 1.02 ns, a balance level up to 1.35 ns deep brought the early branches up to the latest, and the leaf level alone spread 0.34 ns (run record "Clock tree levels"). The tool's tree builder, offered ``sg13g2_buf_8`` and ``sg13g2_buf_16``, put a 16x buffer on every leaf cluster, and 1,318 of them drew 32.1 mW of the clock network's 36.7 mW (run record "Power breakdown of release 1.2"). ``flow/clock_tree.tcl`` now builds the whole core tree itself (specification, section "Clock tree"), and the tool's builder is left with the small ADC and host trees.
+
+Trials on the release 1.2 placement
+-----------------------------------
+
+The trials ran the new stage on ``place.odb`` of the release 1.2 build (clean checkout of d2d49d1) in scratch folders, with placement estimates at the slow corner. "Means" are the mean sink arrivals of the regions before and after the stage's own balance.
+
+=====  ==========================================================  ===================  ==================  ============
+Trial  Change                                                      Means before (ns)    Means after (ns)    Delay cells
+=====  ==========================================================  ===================  ==================  ============
+1      equal pin capacitance per tap, nearest tap with room         2.77 to 4.31         4.23 to 4.40        1,065
+2      the same by prices on the taps                              no convergence, sinks up to 2.3 mm from their tap
+3      nearest tap, two buffers a tap, roots beside the tap        2.87 to 3.30         3.22 to 3.40        252
+4      as 3, leaf and root target 0.12 ns                          2.85 to 3.31         3.23 to 3.39        291
+5      as 4, roots at their group's centre                         2.73 to 3.25         3.18 to 3.32        287
+6      as 5, the frame path's macros from the row node             2.73 to 3.01         2.94 to 3.08        87
+7      as 6, leaf and root target 0.16 ns                          2.73 to 3.05         2.98 to 3.12        72
+=====  ==========================================================  ===================  ==================  ============
+
+- Trial 1 also had the tree builder's ``-repair_clock_nets``, which put wire buffers on the long tap nets and took whole regions to 3.4 ns at their root. That option is gone, and the sizing loop holds the slews.
+- Equal shares are far from what lies near each tap. The south strip under ``u_history0`` gives its tap 137 fF of clock pins against 1,621 fF at the busiest, and filling every tap to the same share pulled the last sinks 0.9 to 2.3 mm away. The taps now carry what lies nearest them, at most 556 um away.
+- In trial 5 every region was within 0.28 ns of the others but one. The frame path's gate keeps seven macros over 2.2 mm, and its root buffer's wire to them took 0.49 ns with a 0.54 ns transition at the far leaves, so the other 112 regions were balanced up to it. Fed from the row node above its tap, two stages earlier, it falls inside the others' spread.
+- The 0.16 ns target (trial 7) saves about 1 mW over 0.12 ns, but puts the latest region 0.04 ns later, against the 3.2 ns insertion goal. The stage keeps 0.12 ns.
+
+Trial 6 went on through the clock repair, shift repair and global route stages. The global route's balance then read the region means at 3.15 to 3.33 ns, where the release 1.2 tree had read 2.99 to 3.49 ns on the same placement. With default activities the clock group drew 12.9 mW at the typical corner on the trial's tree stage, against 30.2 mW for the release 1.2 tree stage on the same placement (OpenSTA's ``report_power`` with placement estimates; not the virus window).
+
+First build with the mixed mapping
+----------------------------------
+
+A clean checkout of commit 96465b8 ran ``make signoff`` from an empty build folder, with the mapping by unit (run record "Mapping by unit from placed timing"). On its placement the tree stage chose tap rows at y = 520, 956, 1,206 and 1,642 um, 1,240.7 um of wire from the root to every tap, and 111 roots (77 gate clones, 26 region buffers). The region means spread 2.68 to 3.03 ns before balance and 2.96 to 3.10 ns after, with 99 delay cells, and the global route's balance read 3.17 to 3.36 ns and added 77.
+
+Its global route read -1.00 ns of func setup after repair, where the release 1.2 flow had read -0.38 ns. The worst path, in the FFT butterfly, launched 0.40 ns after its capture. The launching tap's path held a half-row node that the sizing loop had left at ``sg13g2_buf_8`` and a tap buffer at ``sg13g2_buf_4``, each about 0.05 ns slower than the 16x buffers of the capturing tap's path. The buffers of each H-tree level now take the size of the strongest among them (commit 747e38d), which made every H-tree buffer ``sg13g2_buf_16`` on the release 1.2 placement, and the build was stopped in its detailed route and started again from the tree stage.
