@@ -496,7 +496,7 @@ From the root the tree branches four times:
 - each row node drives two half-row nodes along its row, at the centres of the core's halves
 - each half-row node drives two taps along its row, and each tap has two buffers side by side
 
-A pair node stays equidistant from its two children wherever it moves along its row, so where the centre x is blocked both pair nodes move along their rows by the same amount, and the root moves along its own row. On the release 1.2 placement the rows come out at y = 528, 956, 1,214 and 1,642 um, both pairs 428 um apart. The upper pair node fits between the halos of ``u_fft_bank1`` and accumulator 1 at x = 1,245 um, and every tap lies 1,237 um of wire from the root. No H-tree branch crosses a tier. The only clock wire that does is the trunk's run down the west edge over ``u_fft_bank0``, where TopMetal1 is the only vertical layer.
+A pair node stays equidistant from its two children wherever it moves along its row, so where the centre x is blocked both pair nodes move along their rows by the same amount, and the root moves along its own row. On the placement of the mixed mapping (run record "Clock tree balanced by construction") the rows come out at y = 520, 956, 1,206 and 1,642 um, both pairs 436 um apart. The upper pair node fits under the halo of ``u_fft_bank1`` and west of accumulator 1's, at x = 1,245 um, where the accumulators stand 100 um lower than the FFT banks, and every tap lies 1,241 um of wire from the root. Every buffer of one H-tree level takes the size of the strongest among them, ``sg13g2_buf_16`` at every level. No H-tree branch crosses a tier. The only clock wire that does is the trunk's run down the west edge over ``u_fft_bank0``, where TopMetal1 is the only vertical layer.
 
 Regions
 ~~~~~~~
@@ -505,7 +505,7 @@ Every sink hangs from its nearest tap. Within a tap's share, the sinks of each c
 
 Every macro clock pin of a gate stays on the gate that carries the RTL's name, since a clone that drives a macro would be a latch that the RTL lacks. Each macro has a leaf buffer of its own under that gate's root buffer. The frame path's gate keeps seven macros over 2.2 mm of the north and west of the core, and its wires out to them take about two stages more than a region of registers, so a macro group that spans more than two columns hangs from the row node above its tap. The other two macro groups (the FIR delay line and the history) hang from their taps.
 
-The sinks are far from even over the core. The south strip under ``u_history0`` gives its tap about a sixth of an average share, and the busiest tap carries nearly twice one. Shares held equal pulled sinks up to 2.3 mm from their tap, which no buffer size could drive within its slew target, so the taps carry what lies nearest them (at most 556 um away on the release 1.2 placement), and the buffers of the regions and taps are sized to their own loads.
+The sinks are far from even over the core. The south strip under ``u_history0`` gives its tap about a sixth of an average share, and the busiest tap carries nearly twice one. Shares held equal pulled sinks up to 2.3 mm from their tap, which no buffer size could drive within its slew target, so the taps carry what lies nearest them (at most 604 um away), and the buffers of the regions are sized to their own loads. That placement gives 111 roots: 77 gate clones, 26 region buffers and the gates that the RTL names.
 
 Buffer strength
 ~~~~~~~~~~~~~~~
