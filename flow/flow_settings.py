@@ -123,6 +123,21 @@ HISTORY_GAP = 200.0
 SYNCHRONIZER_FIRST_STAGE = "*_sync.stage1*"
 SCAN_BAND_HEIGHT = 60.0
 
+# In func mode each scan output pad drives its 10 pF with the last flop of its chain. The ADC FIFO's
+# write pointer ended a chain in the first release 1.3 build and took that pad to 6.1 mW over the
+# virus window, so every chain ends on a configuration register that only the host writes.
+QUIET_CHAIN_END = [
+    "u_core.u_register_file.harmonic*",
+    "u_core.u_register_file.hop*",
+    "u_core.u_register_file.rev_tolerance*",
+    "u_core.u_register_file.rev_log2*",
+    "u_core.u_register_file.power_shift*",
+    "u_core.u_register_file.kp_shift*",
+    "u_core.u_register_file.ki_shift*",
+    "u_core.u_register_file.fit_half_width*",
+    "u_core.u_register_file.fit_passes*",
+]
+
 
 
 # BANDS

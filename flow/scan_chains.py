@@ -4,7 +4,8 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from flow_settings import BUILD_DIR, SCAN_BAND_HEIGHT, SIGNAL_PAD_MASTERS, SYNCHRONIZER_FIRST_STAGE, matches, tcl_settings
+from flow_settings import (BUILD_DIR, QUIET_CHAIN_END, SCAN_BAND_HEIGHT, SIGNAL_PAD_MASTERS, SYNCHRONIZER_FIRST_STAGE,
+                           matches, tcl_settings)
 
 tech = Tech()
 design = Design(tech)
@@ -61,6 +62,29 @@ for chain in chains:
     if first_stage(chain[-1]):
         swap = next(i for i in range(len(chain) - 2, -1, -1) if not first_stage(chain[i]))
         chain[swap], chain[-1] = chain[-1], chain[swap]
+
+# The last flop of each chain trades places with the nearest earlier configuration register, so
+# that its output pad stays still in func mode. A chain that holds none takes one from another chain,
+# whose length stays the same.
+def quiet(inst):
+    return any(matches(inst.getName(), pattern) for pattern in QUIET_CHAIN_END)
+
+
+for index, chain in enumerate(chains):
+    if quiet(chain[-1]):
+        continue
+    swap = next((i for i in range(len(chain) - 2, -1, -1) if quiet(chain[i])), None)
+    if swap is not None:
+        chain[swap], chain[-1] = chain[-1], chain[swap]
+for index, chain in enumerate(chains):
+    if quiet(chain[-1]):
+        continue
+    donors = [(other, i) for other, donor in enumerate(chains) if other != index
+              for i in range(len(donor) - 1) if quiet(donor[i])]
+    if not donors:
+        sys.exit(f"chain {index} can end on no configuration register")
+    other, i = donors[0]
+    chains[other][i], chain[-1] = chain[-1], chains[other][i]
 
 # STITCH
 scan_enable = pad_net("scan_en", "p2c").getNet()
