@@ -33,3 +33,43 @@ First build with the mixed mapping
 A clean checkout of commit 96465b8 ran ``make signoff`` from an empty build folder, with the mapping by unit (run record "Mapping by unit from placed timing"). On its placement the tree stage chose tap rows at y = 520, 956, 1,206 and 1,642 um, 1,240.7 um of wire from the root to every tap, and 111 roots (77 gate clones, 26 region buffers). The region means spread 2.68 to 3.03 ns before balance and 2.96 to 3.10 ns after, with 99 delay cells, and the global route's balance read 3.17 to 3.36 ns and added 77.
 
 Its global route read -1.00 ns of func setup after repair, where the release 1.2 flow had read -0.38 ns. The worst path, in the FFT butterfly, launched 0.40 ns after its capture. The launching tap's path held a half-row node that the sizing loop had left at ``sg13g2_buf_8`` and a tap buffer at ``sg13g2_buf_4``, each about 0.05 ns slower than the 16x buffers of the capturing tap's path. The buffers of each H-tree level now take the size of the strongest among them (commit 747e38d), which made every H-tree buffer ``sg13g2_buf_16`` on the release 1.2 placement, and the build was stopped in its detailed route and started again from the tree stage.
+
+Second build
+------------
+
+The same checkout, fast-forwarded to commit 747e38d, ran ``make signoff`` again. Its stamps kept synthesis and placement, and the tree stage and everything after it ran anew (09:43 to 11:58 UTC for the level). Every H-tree buffer came out as ``sg13g2_buf_16``. The region means spread 2.65 to 3.00 ns before the stage's balance (86 delay cells) and 3.11 to 3.31 ns on the global route (79 more).
+
+========================================================  ======================  ==================
+Stage                                                     func setup WNS (ns)     hold WNS (ns)
+========================================================  ======================  ==================
+global route, after repair                                -1.75                   +0.06
+detailed route, extracted (fix stage, before / after)     -0.69 / +0.20           +0.06 / +0.08
+fix route, func rounds 1 and 2 on fresh global routes     -0.15, +0.405           +0.085, +0.098
+route ECO, extracted after routing                        +0.561                  +0.049
+========================================================  ======================  ==================
+
+The global route's -1.75 ns lay in the FIR's coefficient-by-sample products, whose nets the global route estimated at up to 0.2 pF; the same stage on the release 1.2 placement with this tree read -0.47 ns, so it belongs to this placement rather than to the tree, and the extracted fix closed it. The clock balance stage on the first route's extraction read the sinks at 2.168 to 2.695 ns and added no buffer. The route ECO left no router marker and no pin over a slew or capacitance limit, with one hold buffer and 93 nets routed again (91 under the clock routing rule).
+
+``flow/check_clocks.tcl`` on this build's ``final.odb`` (run by hand at both corners, with extracted parasitics):
+
+=========================  ==================  ==================
+core_clk                   release 1.2 level   this build
+=========================  ==================  ==================
+insertion, slow            3.202 ns            2.685 ns
+skew after credit, slow    0.564 ns            0.391 ns
+insertion, fast            1.418 ns            1.175 ns
+skew after credit, fast    0.292 ns            0.198 ns
+=========================  ==================  ==================
+
+==========  ======  ======  ======  ======
+Level       Mean     Min     Max   Spread
+==========  ======  ======  ======  ======
+pad         0.452   0.452   0.452   0.000
+trunk       0.503   0.503   0.503   0.000
+htree       0.875   0.504   1.113   0.609
+balance     0.142   0.000   0.407   0.407
+gate        0.163   0.100   0.210   0.110
+leaves      0.404   0.238   0.690   0.452
+==========  ======  ======  ======  ======
+
+The H-tree level runs from the trunk end to each root's input, so it holds the wire from the tap out to the root as well, and the frame path's macros, fed two stages earlier, set its minimum. Their long wires also set the leaves' maximum.

@@ -2,11 +2,28 @@
 
 Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. It takes a 14-bit, 100 MSPS ADC stream, mixes it into two harmonic bands (N_BANDS = 2, chosen by measured cell count), decimates each to 781.25 kSPS complex, windows it, runs a 512-point FFT every 128 samples and integrates the power spectrum in two-port SRAM. A fitter finds the two betatron sidebands of each band, reports the tune and trims the band's NCO. Configuration, spectrum readout and memory BIST run over a byte-wide host link with framed packets.
 
-Release 1.2 (commit aad257b, run record "Clean checkout: make signoff from an empty build folder") is the signed-off release and can be rebuilt from its commit. Main is being changed toward release 1.3, which recovers power in the clock network and the logic mapping.
+Release 1.2 (commit aad257b, run record "Clean checkout: make signoff from an empty build folder") is the signed-off release and can be rebuilt from its commit, and the table below is its. Main is being changed toward release 1.3, which recovers power in the clock network and the logic mapping, and is not signed off yet.
 
 ![Routed layout with pads, seal ring and fill](runs/layout.png)
 
-## Targets and measured results
+## Release 1.3 so far
+
+The first build of the release 1.3 flow (a clean checkout of commit 747e38d, run record "Clock tree balanced by construction") gave these figures against release 1.2's. The breakdown of release 1.2 is in the run record "Power breakdown of release 1.2", and the mapping by unit in "Mapping by unit from placed timing".
+
+| Figure | Goal | Release 1.2 | 747e38d build | Source |
+|---|---|---|---|---|
+| Synthesized cells | under 55,325 | 55,325 | 54,551 | synthesis (`synth_cells` count) |
+| Virus power of the level, typical | ECO at most 88.0 mW | 98.0 mW | 78.9 mW | the ECO's before run (sign-off's power check) |
+| Clock network power, typical | at most 27 mW | 36.6 mW | 13.5 mW | same |
+| Static drop of the level, VSS | ECO no worse than 4.62 mV | 5.314 mV | 3.921 mV | same |
+| func setup, slow, extracted | at least +0.43 ns | +0.587 ns | +0.561 ns | route ECO stage, after routing |
+| func hold, extracted | 0 | +0.057 ns | +0.049 ns | same |
+| core_clk insertion / skew, slow | 3.2 / 0.5 ns | 3.202 / 0.564 ns | 2.685 / 0.391 ns | `flow/check_clocks.tcl` on the level |
+| core_clk insertion / skew, fast | 3.5 / 0.6 ns | 1.418 / 0.292 ns | 1.175 / 0.198 ns | same |
+
+In that build the scan output pad of chain 3, driven by the ADC FIFO's write pointer, drew 6.1 mW of the window, and the chains now end on configuration registers (commit 2f80ebf), which that build did not have.
+
+## Targets and measured results of release 1.2
 
 Both databases come from one checkout at commit d3b2b72 and one `make signoff RECORD=--record` pass (run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"): the level signed off with an empty pending list, and the ECO database with `--record` and `--release`.
 
