@@ -7,6 +7,11 @@ set report $::env(CLOCK_REPORT)
 set latency_limit 3.5                  ;# ns from the clock pad
 set skew_limit 0.6                     ;# ns over all flop and macro clock pins
 
+# Release 1.3 holds the core clock to tighter goals of its own at the slow corner. Sign-off's
+# clock_skew_ns takes the widest spread of any mode, which in shift mode sets the test clock muxes'
+# trees against the core tree, so these two stand here.
+set goals {slow {latency 3.2 skew 0.5}}
+
 proc stop {message} {
   puts "FAIL $message"
   exit 1
@@ -311,6 +316,15 @@ foreach clock {core_clk adc_clk host_clk} {
   if {$skew > $skew_limit} {
     lappend failures [format "%s skew %.3f ns is over %.1f ns at the %s corner" $clock $skew $skew_limit $corner]
   }
+  if {$clock eq "core_clk" && [dict exists $goals $corner]} {
+    set goal [dict get $goals $corner]
+    if {$late > [dict get $goal latency]} {
+      lappend failures [format "%s insertion delay %.3f ns is over the release goal of %.1f ns" $clock $late [dict get $goal latency]]
+    }
+    if {$skew > [dict get $goal skew]} {
+      lappend failures [format "%s skew %.3f ns is over the release goal of %.1f ns" $clock $skew [dict get $goal skew]]
+    }
+  }
 }
 
 if {[llength $level_rows]} {
@@ -384,8 +398,13 @@ foreach failure $failures {
   puts $output "FAIL $failure"
 }
 if {![llength $failures]} {
-  puts $output [format "PASS insertion delay within %.1f ns and skew within %.1f ns at the %s corner" \
-    $latency_limit $skew_limit $corner]
+  set met ""
+  if {[dict exists $goals $corner]} {
+    set met [format ", and core_clk within the release goals of %.1f ns and %.1f ns" \
+      [dict get $goals $corner latency] [dict get $goals $corner skew]]
+  }
+  puts $output [format "PASS insertion delay within %.1f ns and skew within %.1f ns at the %s corner%s" \
+    $latency_limit $skew_limit $corner $met]
 }
 close $output
 puts [exec cat $report]
