@@ -58,17 +58,18 @@ sources.VSS = [["TopMetal2", 607.00, 320.00], ["TopMetal2", 2001.00, 320.00], ["
 # GOALS
 # The drop goal is the worst VSS drop of the level's before run less half of the 0.87 mV that the
 # first routed database dropped in Metal5, the via stacks and the rails, the part that the ECO
-# doubles over each hot spot. The before run of the release 1.2 level (commit d3b2b72) drops
-# 5.314 mV on VSS (4.181 mV on VDD) at 98.0 mW, which gives 5.314 - 0.44 = 4.87 mV, and the goal
-# stays at the 4.85 mV that the same rule gave on an earlier level, since a goal is not relaxed.
+# doubles over each hot spot, and never more than release 1.2's 4.62 mV. The before run of the
+# first release 1.3 level (commit 747e38d) drops 3.921 mV on VSS (3.089 mV on VDD) at 78.9 mW, which
+# gives 3.921 - 0.44 = 3.48 mV.
 [[goal]]
 figure = "ir_drop_mv"
-max = 4.85
+max = 3.48
 
-# The power bound holds the window to the virus, since the whole workload run averages about 74 mW.
+# The power bound holds the window to the virus. It is 87% of the level's virus power in the ECO's
+# before run, as at release 1.2 (85 mW of 97.5 mW), where the whole workload run averaged about 76%.
 [[goal]]
 figure = "power_mw"
-min = 85.0
+min = 68.0
 
 # Release 1.3 takes power out of the block without giving margin away. The virus power goal is 10%
 # under release 1.2's 98.3 mW, and the setup goal is 5% of the period.
