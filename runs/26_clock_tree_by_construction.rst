@@ -73,3 +73,31 @@ leaves      0.404   0.238   0.690   0.452
 ==========  ======  ======  ======  ======
 
 The H-tree level runs from the trunk end to each root's input, so it holds the wire from the tap out to the root as well, and the frame path's macros, fed two stages earlier, set its minimum. Their long wires also set the leaves' maximum.
+
+Level sign-off of the second build
+----------------------------------
+
+``signoff run signoff/kenema.toml`` on that build's level (12:00 to 12:39 UTC, beside the ECO) ended in ``SIGNOFF FAIL``: 28 checks passed, and crossings, goals and record failed.
+
+- crossings: chain 3 ended on ``u_core.u_adc_capture.u_fifo.wr_bin[0]``, an ``adc_clk`` flop, and its ``scan_out[3]`` pad is timed on ``core_clk``. The same flop drove that pad's 10 pF at the ADC's sample rate in func mode, 6.1 mW of the virus window. Commit 2f80ebf ends every chain on a configuration register that only the host writes, trading places with another flop of the same chain or, where a chain holds none, of another chain. On this build's global placement it ended the four chains on ``fit_half_width[1]``, ``rev_tolerance[0]``, ``fit_half_width[3]`` and ``fit_half_width[0]``, with 1,361 to 1,362 flops each.
+- goals: ``clock_skew_ns`` read 0.591 ns against the 0.5 ns goal (the release 1.2 level read 0.629 ns). The project's clock check reads 0.391 ns for ``core_clk`` after common path credit. Sign-off's ``port_skew`` of ``scan_clk`` puts the host link's flops 0.446 ns before the mean, so its figure is the shift-mode spread of the test clock muxes' trees against the core tree. The skew goal now stands in the clock check, with the insertion goal, and fails on the release 1.2 level (3.202 and 0.564 ns) and passes on this build.
+- record: power (78.857 against 98.001 mW), cell area (866,890 against 929,160 um2), wire length and the excepted endpoints moved from ``runs/signoff.csv``, as a release run with ``RECORD=--record`` writes them.
+
+=========================================  ====================  ====================
+Figure, level                              release 1.2           this build
+=========================================  ====================  ====================
+synthesized cells                          55,325                54,551
+cell area                                  929,160 um2           866,890 um2
+func setup WNS, slow                       +0.587 ns             +0.561 ns
+hold WNS (func and shift, fast)            +0.057 ns             +0.049 ns
+shift setup WNS, slow                      +19.24 ns             +19.75 ns
+virus power, typical                       98.0 mW               78.9 mW
+clock network                              36.6 mW               13.5 mW
+registers                                  29.6 mW               29.3 mW
+combinational logic                        16.2 mW               16.1 mW
+pads                                       4.8 mW                9.2 mW
+static drop, VSS                           5.314 mV              3.921 mV
+clock slew at the clock pins, typical      113 ps                111 ps
+=========================================  ====================  ====================
+
+Every figure of both columns is from the level's sign-off run (its ``report.json``); the ECO's before run on this level gave the same power and drop. The clock slew is sign-off's worst at the typical corner, against its 150 ps limit. The pads rose by the 4.6 mW of ``scan_out[3]``, which the chain ends now remove.

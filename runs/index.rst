@@ -347,14 +347,14 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      -
      -
    * - :doc:`26_clock_tree_by_construction`
-     - 96465b8 and 747e38d, clock tree by construction: trials on the release 1.2 placement, first build with the mixed mapping
-     - global route (first build stopped in detailed route)
-     - -1.00 (global route, after repair)
-     -
-     - +0.08 (global route)
-     -
-     -
+     - 96465b8 and 747e38d, clock tree by construction: trials on the release 1.2 placement, then a clean checkout's make signoff (the level signed off with three failed checks; ECO not ended)
+     - level GDS and sign-off (``SIGNOFF FAIL``: crossings, goals, record)
+     - +0.561 / 0
+     - +19.75
+     - +0.049 (shift, fast)
+     - 0
+     - 0
      - 54,551 synthesized (2 bands)
-     -
+     - 866,891
 
 The bench runs are recorded in :doc:`bench`.
