@@ -101,3 +101,17 @@ clock slew at the clock pins, typical      113 ps                111 ps
 =========================================  ====================  ====================
 
 Every figure of both columns is from the level's sign-off run (its ``report.json``); the ECO's before run on this level gave the same power and drop. The clock slew is sign-off's worst at the typical corner, against its 150 ps limit. The pads rose by the 4.6 mW of ``scan_out[3]``, which the chain ends now remove.
+
+``scripts/power_breakdown.py`` on this build's level and its sign-off run (run by hand, the same command as ``make power-breakdown-level``) placed all 1,226 clock cells by its walk from the pads and agreed with sign-off's groups. The clock network by level, at the typical corner over the virus window:
+
+==========  =====  ===================================================  ==========  ========
+Level       Cells  Masters                                              Total (mW)  Share
+==========  =====  ===================================================  ==========  ========
+trunk       3      3 x ``sg13g2_buf_16``                                0.094       0.7%
+H-tree      47     47 x ``sg13g2_buf_16``                               1.405       10.4%
+balance     165    165 x ``sg13g2_buf_4``                               0.830       6.1%
+gate        111    85 gate latches, 26 region buffers                   0.501       3.7%
+leaves      815    600 x 4x, 101 x 2x, 100 x 8x, 8 x 1x, 6 x 16x        9.866       73.0%
+==========  =====  ===================================================  ==========  ========
+
+The leaves drew 32.06 mW in 1,318 16x buffers at release 1.2. Of the 815 leaf-level buffers now, 704 drive clock pins only, a median of 7 pins and 38.1 fF each.
