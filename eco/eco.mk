@@ -207,31 +207,36 @@ eco-cases: eco-virus
 	$(MAKE) --no-print-directory eco-straps-case
 
 # The route ECO stage's stop on slew and capacitance must fail on the ECO's func session, before the
-# stage: its FIR delay line macro's A_DOUT[0] drove 72.9 fF against 64 fF in the release 1.2 build.
-# The same stop must pass on the stage's own result and extraction.
+# stage, and pass on the stage's own result and extraction. The pins over differ by build: the FIR
+# delay line macro's A_DOUT[0] (72.9 fF against 64 fF) in the release 1.2 build, and one FFT
+# butterfly net's driver and load in the release 1.3 build. A build whose func session has no pin
+# over fails this case, and then the stop has no bad input in that build.
 ELECTRICAL_CASE = CASE_INPUT=$(1) CASE_SPEF=$(2) CASE_REPORT=$(ECO_BUILD)/cases/$(3).txt BUILD_DIR=$(ECO_BUILD)/cases \
   $(ECO_OPENROAD) -log $(ECO_BUILD)/cases/$(3).log $(FLOW_DIR)/electrical_case.tcl > /dev/null
 
 eco-electrical-case: $(ECO_BUILD)/5_route_eco.odb
 	@mkdir -p $(ECO_BUILD)/cases
 	! $(call ELECTRICAL_CASE,$(ECO_BUILD)/4_func.odb,$(ECO_BUILD)/4_func.spef,electrical_func)
-	grep '^FAIL 1 pins over a slew or capacitance limit .*u_fir_line.u_macro/A_DOUT\[0\]$$' \
+	grep '^FAIL [0-9][0-9]* pins over a slew or capacitance limit on the extracted wires of 4_func.odb' \
 	  $(ECO_BUILD)/cases/electrical_func.log
 	$(call ELECTRICAL_CASE,$(ECO_BUILD)/5_route_eco.odb,$(ECO_BUILD)/route_eco.spef,electrical_route_eco)
 	grep '^PASS no pin over' $(ECO_BUILD)/cases/electrical_route_eco.log
 
-# The route ECO stage's stop on router markers must fail on the ECO's own stage report, in which the
-# release 1.2 build left one Metal4 spacing marker on clock_htree_2_0_net beside the history macro,
-# and pass on the level's, which has none. The reports are read, not the databases: the stage stops
-# on a marker before it writes its database, and the router's own check run afresh on a routed
+# The route ECO stage's stop on router markers must fail on a report with a marker, and pass on the
+# stage reports of this build. The bad report is the one that the ECO's route ECO stage wrote in the
+# release 1.2 build, with one Metal4 spacing marker on clock_htree_2_0_net beside the history macro;
+# the release 1.3 build left no marker to read. The reports are read, not the databases: the stage
+# stops on a marker before it writes its database, and the router's own check run afresh on a routed
 # database can add false markers at its tile edges.
 MARKER_CASE = CASE_REPORT=$(1) $(ECO_OPENROAD) -log $(ECO_BUILD)/cases/$(2).log $(FLOW_DIR)/marker_case.tcl > /dev/null
 
 eco-marker-case:
 	@mkdir -p $(ECO_BUILD)/cases
-	! $(call MARKER_CASE,$(ECO_BUILD)/reports/route_eco_drc.rpt,markers_eco)
-	grep '^route eco: marker Metal4 Metal Spacing .*net:clock_htree_2_0_net' $(ECO_BUILD)/cases/markers_eco.log
-	grep '^FAIL 1 router markers in route_eco_drc.rpt$$' $(ECO_BUILD)/cases/markers_eco.log
+	! $(call MARKER_CASE,tests/cases/route_eco_marker.rpt,markers_bad)
+	grep '^route eco: marker Metal4 Metal Spacing .*net:clock_htree_2_0_net' $(ECO_BUILD)/cases/markers_bad.log
+	grep '^FAIL 1 router markers in route_eco_marker.rpt$$' $(ECO_BUILD)/cases/markers_bad.log
+	$(call MARKER_CASE,$(ECO_BUILD)/reports/route_eco_drc.rpt,markers_eco)
+	grep '^PASS no router marker' $(ECO_BUILD)/cases/markers_eco.log
 	$(call MARKER_CASE,$(FLOW_BUILD)/reports/route_eco_drc.rpt,markers_level)
 	grep '^PASS no router marker' $(ECO_BUILD)/cases/markers_level.log
 

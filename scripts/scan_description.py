@@ -167,7 +167,11 @@ def main():
 
 def scan_enable_buffered(net, scan_enable):
     """Whether a net is the scan enable behind buffers."""
-    for _ in range(16):
+    # The drop ECO's repair left the scan enable 17 buffers deep on the release 1.3 build, so the
+    # walk is bounded by the nets it has seen rather than by a depth.
+    seen = set()
+    while net.getId() not in seen:
+        seen.add(net.getId())
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if len(drivers) != 1 or not PASS_THROUGH.match(drivers[0].getInst().getMaster().getName()):
             return False
