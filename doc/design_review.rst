@@ -214,8 +214,8 @@ Release 1.2 was reviewed after its sign-off. The findings and what closes each a
    * - R4-1
      - ``make signoff`` had ended in ``SIGNOFF PASS`` from an empty folder only over four passes at four commits, never in one pass at one commit.
      - moderate
-     - A clean checkout of commit aad257b, run outside these records, ran ``make signoff`` in one pass (301 minutes) and exited 0 with both configurations signed off. Open for release 1.3 until its release run is made the same way.
-     - release 1.3 release run (open)
+     - A clean checkout of commit aad257b, run outside these records, ran ``make signoff`` in one pass (301 minutes) and exited 0 with both configurations signed off. The release 1.3 build was made the same way: a clean checkout of 4c1d60c ran ``make signoff RECORD=--record`` in one pass, and both configurations ended in ``SIGNOFF PASS``.
+     - run record "Release 1.3 build: one pass from a clean checkout"
    * - R4-2
      - The README was long and read as a build history, and the specification told the runs that led to the design.
      - minor
@@ -235,7 +235,7 @@ Release 1.2 was reviewed after its sign-off. The findings and what closes each a
      - The route ECO stage did not stop on the markers of its detailed route and left one Metal4 spacing marker (0.40 um against the clock rule's 0.42 um) beside the history macro.
      - moderate
      - The stage stops on any marker (``flow/markers.tcl``), seen to fail on release 1.2's report. The marker's cause, an H-tree branch run along the history macro's edge under a rule of doubled width, is gone with the new tree, whose branches lie inside the free bands at the default width.
-     - ``make eco-marker-case``, route ECO stages of the release build (open until that build)
+     - ``make eco-marker-case``; both route ECO stages of the release 1.3 build left 0 markers (run record "Release 1.3 build: one pass from a clean checkout")
    * - R4-6
      - ``make eco-targets`` failed on 6 of 12 named hot spots and was not among the checks of ``make signoff``.
      - moderate

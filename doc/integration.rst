@@ -3,7 +3,7 @@ Kenema-SSP integration notes
 
 Kenema-SSP is a padded die of 2,526 um by 2,526 um in IHP SG13G2, seal ring included, with 72 wire-bond pads. The core runs from ``VDD`` at 1.2 V and the pad ring from ``IOVDD`` at 3.3 V, so every signal pin switches at 3.3 V levels (the kit's I/O library gives ``vih`` and ``voh`` at ``IOVDD``). What the chip does at its pins and in its registers is defined in the interface note, and its processing in the specification.
 
-The drop ECO database of release 1.2 is signed off (``SIGNOFF PASS`` by the sign-off command with ``--record`` and with its release bars). The figures below name the database that they come from: most come from that database (the release 1.2 build, flow at commit d3b2b72; run record "Release 1.2 build: the drop ECO on the route ECO's level, with a route ECO of its own"), and the earlier databases are kept beside them where a figure moved.
+The drop ECO database of release 1.3 is signed off (``SIGNOFF PASS`` by the sign-off command with ``--record`` and with its release bars). The figures below name the database that they come from: most come from that database (the release 1.3 build, a clean checkout of commit 4c1d60c; run record "Release 1.3 build: one pass from a clean checkout"), and earlier databases are kept beside them where a figure moved.
 
 Hand-off views
 --------------
@@ -66,17 +66,18 @@ The core grid is fed only through the six ``VDD`` and six ``VSS`` pads, and each
 =====================================  ============  ===========  ===============  ==============================================
 Operation                              Power         ``VDD``      Average per pad  Run
 =====================================  ============  ===========  ===============  ==============================================
-power virus (workload window, every    98.3 mW       81.9 mA      13.7 mA          release 1.2 ECO database (d3b2b72),
+power virus (workload window, every    69.9 mW       58.3 mA      9.7 mA           release 1.3 ECO database (4c1d60c),
 clock gate open)                                                                   sign-off
-power virus, level before the ECO      98.0 mW       81.7 mA      13.6 mA          release 1.2 level (d3b2b72), sign-off  
-memory BIST, FIR line, window and      57.9 mW       48.3 mA      8.0 mA           release 1.2 ECO database (d3b2b72),
+power virus, level before the ECO      69.8 mW       58.1 mA      9.7 mA           release 1.3 level (4c1d60c), sign-off
+power virus, release 1.2               98.3 mW       81.9 mA      13.7 mA          release 1.2 ECO database (d3b2b72), sign-off
+memory BIST, FIR line, window and      43.7 mW       36.4 mA      6.1 mA           release 1.3 ECO database (4c1d60c),
 accumulators (worst window)                                                        ``make eco-bist-ir``
-memory BIST, FFT banks                 54.5 mW       45.5 mA      7.6 mA           same
-memory BIST, history                   50.7 mW       42.3 mA      7.0 mA           same
+memory BIST, FFT banks                 40.4 mW       33.7 mA      5.6 mA           same
+memory BIST, history                   36.5 mW       30.4 mA      5.1 mA           same
 normal operation (HOP = 128)           not measured                                bounded by the power virus
 =====================================  ============  ===========  ===============  ==============================================
 
-Of the virus power on the ECO database, 36.7 mW is in the clock network and 0.015 mW is leakage. The static drop of the virus window is 4.62 mV at worst on the release 1.2 ECO database (5.31 mV before it), under the specification's 19.2 mV.
+Of the virus power on the ECO database, 13.5 mW is in the clock network and 0.013 mW is leakage. The static drop of the virus window is 3.41 mV at worst on the release 1.3 ECO database (3.89 mV before it), under the specification's 19.2 mV.
 
 No run has measured the ``IOVDD`` current. As an estimate, the ten host-link outputs into 10 pF at 3.3 V, each changing at most once a ``host_clk`` cycle, draw at most 10 x 10 pF x 3.3 V x 25 MHz = 8.3 mA on average.
 
@@ -104,18 +105,18 @@ I/O timing at the pins
 The figures are at the pins, from the rising edge at the clock pin, and come from the pin timing of ``make handoff`` on each database. They include the extracted parasitics, the 5% derate, the clock uncertainty, the ``sg13g2_buf_4`` driving cell and the 10 pF load of the functional constraints. A setup or hold time is the time for which the chip needs an input stable before or after the edge, and a negative hold time means that the window closes before the edge. Each figure is the worst over the bus and the three corners, with the corner in parentheses.
 
 ======================================  ============  ====================  ====================  ====================
-Figure                                  Limit         Release 1.0 ECO       Release 1.1 ECO       Release 1.2 ECO
-                                                      database, 879f446     database, 9f14c91     database, d3b2b72
+Figure                                  Limit         Release 1.1 ECO       Release 1.2 ECO       Release 1.3 ECO
+                                                      database, 9f14c91     database, d3b2b72     database, 4c1d60c
 ======================================  ============  ====================  ====================  ====================
-``adc_data`` setup before ``adc_clk``   6.0 ns        5.36 ns (slow)        5.37 ns (slow)        5.37 ns (slow)
-``adc_data`` hold after ``adc_clk``     1.0 ns        -1.11 ns (fast)       -1.11 ns (fast)       -1.11 ns (fast)
-host input setup before ``host_clk``    11.0 ns       7.90 ns (slow)        7.84 ns (slow)        7.91 ns (slow)
-host input hold after ``host_clk``      2.0 ns        -1.22 ns (fast)       -1.20 ns (fast)       -1.21 ns (fast)
-host output clock-to-out, maximum       12.0 ns       7.36 ns (slow)        7.23 ns (slow)        7.27 ns (slow)
-host output clock-to-out, minimum       0 ns          2.14 ns (fast)        2.14 ns (fast)        2.15 ns (fast)
+``adc_data`` setup before ``adc_clk``   6.0 ns        5.37 ns (slow)        5.37 ns (slow)        5.42 ns (slow)
+``adc_data`` hold after ``adc_clk``     1.0 ns        -1.11 ns (fast)       -1.11 ns (fast)       -1.14 ns (fast)
+host input setup before ``host_clk``    11.0 ns       7.84 ns (slow)        7.91 ns (slow)        7.46 ns (slow)
+host input hold after ``host_clk``      2.0 ns        -1.20 ns (fast)       -1.21 ns (fast)       -1.00 ns (fast)
+host output clock-to-out, maximum       12.0 ns       7.23 ns (slow)        7.27 ns (slow)        7.21 ns (slow)
+host output clock-to-out, minimum       0 ns          2.14 ns (fast)        2.15 ns (fast)        2.11 ns (fast)
 ======================================  ============  ====================  ====================  ====================
 
-The limits follow from the port budgets of the specification, section "Timing budgets". The ADC changes its data between 1.0 ns and 4.0 ns after an edge, which leaves 10.0 - 4.0 = 6.0 ns of setup, and the host changes its inputs between 2 ns and 9 ns after an edge. Every figure meets its limit in all three databases; the third release ECO database (3594a31, ADC setup 5.35 ns), the second release ECO database (01eed0b, ADC setup 4.54 ns), the first release ECO database (71b161e), the first routed database, the first ``make signoff`` and the ECO database of commit cccecbc are in the run records. On the release 1.2 ECO database (``make handoff`` in the build's checkout, commit d3b2b72) the ADC setup margin is 0.63 ns and the hold margin 2.11 ns: the ADC input paths carry more shift-mode hold delay than in the second release, since the test clock muxes' trees now reach their flops as late as the core tree in shift mode. The Liberty models of that run, each written in a session of its own corner, match the flat timing within 0.028 ns (slow), 0.021 ns (typical) and 0.017 ns (fast) on all 33 timed pins, and the slow model read against the fast corner's flat timing fails that check, as ``make handoff`` requires. The pad list equals ``doc/pad_list.txt``.
+The limits follow from the port budgets of the specification, section "Timing budgets". The ADC changes its data between 1.0 ns and 4.0 ns after an edge, which leaves 10.0 - 4.0 = 6.0 ns of setup, and the host changes its inputs between 2 ns and 9 ns after an edge. Every figure meets its limit in all three databases; release 1.0 (879f446, ADC setup 5.36 ns), the third release ECO database (3594a31, ADC setup 5.35 ns), the second release ECO database (01eed0b, ADC setup 4.54 ns), the first release ECO database (71b161e), the first routed database, the first ``make signoff`` and the ECO database of commit cccecbc are in the run records. On the release 1.3 ECO database (``make handoff`` in the build's checkout, commit 4c1d60c) the ADC setup margin is 0.58 ns at ``adc_data[2]`` and the hold margin 2.14 ns. The ADC input paths carry shift-mode hold delay cells, sized by the flow's shift-mode view, which is about 0.45 ns more pessimistic than sign-off's, so the setup margin moves with the route (0.42 ns on the first release 1.3 build's ECO database). The Liberty models of that run, each written in a session of its own corner, match the flat timing within 0.036 ns (slow), 0.024 ns (typical) and 0.018 ns (fast) on all 33 timed pins, and the slow model read against the fast corner's flat timing fails that check, as ``make handoff`` requires. The pad list equals ``doc/pad_list.txt``.
 
 Scan and BIST access
 --------------------
@@ -127,7 +128,7 @@ Memory BIST runs in normal mode over the host link. BIST_START runs March C- on 
 Open items
 ----------
 
-- The release ECO database is signed off: setup, hold, slew, capacitance and fanout are met in both modes at every corner, and every figure of the I/O timing table meets its limit. Its core clock skew is 0.541 ns at the slow corner (``make eco-clocks``).
+- The release ECO database is signed off: setup, hold, slew, capacitance and fanout are met in both modes at every corner, and every figure of the I/O timing table meets its limit. Its core clock insertion and skew are 2.800 and 0.443 ns at the slow corner (``make eco-clocks``).
 - The views were built by ``make handoff`` in the build's checkout, from the release ECO database.
 - The timing models carry no derate. A board analysis that reads them should add the 5% derate or take its margins from the table above.
 - The core current in normal operation and the ``IOVDD`` current have not been measured.

@@ -4,14 +4,55 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is in progress and not signed off. Its contents and departures so far:
+Release 1.3 of Kenema-SSP is the drop ECO database ``kenema_eco`` of commit 4c1d60c, built with its level in one ``make signoff RECORD=--record`` pass from a clean checkout (run record "Release 1.3 build: one pass from a clean checkout"). Both the level and the ECO database ended in ``SIGNOFF PASS`` (30 checks passed each), and the ECO database's ``--release`` run ended in ``SIGNOFF PASS`` with 31 checks passed. Release 1.3 takes power out of the block without giving margin away: the virus window draws 69.9 mW on the ECO database against 98.3 mW at release 1.2, 13.5 mW of it in the clock network against 36.7 mW. Func setup is +0.539 ns at the slow corner against the goal of +0.43 ns, and the static drop is 3.409 mV against 4.616 mV. Release 1.3 supersedes release 1.2.
 
-- The logic mapping is chosen per unit from placed timing: eleven units keep the delay-first script and the rest take ABC's own, 54,551 synthesized cells against 55,325 (run record "Mapping by unit from placed timing").
-- The core outline is the one fixed at RTL freeze (1,764.48 um by 1,765.26 um in the 2,526 um die), so the smaller netlist fills it less.
-- The clock tree is built by construction (specification, section "Clock tree"; run record "Clock tree balanced by construction"). Its first build drew 13.5 mW in the clock network over the virus window, against 36.6 mW.
-- Departures: each sink hangs from its nearest tap and the taps do not carry equal loads (173 to 1,589 fF of clock pins in the first build), because equal shares pulled sinks up to 2.3 mm from their tap. The frame path's gate, whose seven macros span 2.2 mm, hangs from the row node above its tap, two stages earlier.
-- The scan chains end on configuration registers, so that their output pads stay still in func mode.
-- The route ECO stage stops on any router marker, ``make signoff`` also runs ``make eco-targets`` and the power breakdown, and the ECO's stamps read only the tables that its stages use (run record "Route ECO: stop on router markers, ECO stamps, hot-spot targets in sign-off").
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Figure (release build)
+   * - Clock tree balanced by construction: a 16-tap H-tree of equal branch length, every sink on its nearest tap, groups of at most 64 sinks under their gate or region buffer, leaf clusters of at most eight, each level sized to a slew target
+     - ``flow/clock_tree.tcl``; specification, section "Clock tree"; run record "Clock tree balanced by construction"
+     - Clock network 13.5 mW over the virus window on both databases. ``core_clk`` insertion and skew at the slow corner 2.701 and 0.395 ns on the level, 2.800 / 0.443 ns on the ECO database
+   * - Mapping by unit: eleven units keep the delay-first script by their area-first placed slack, the rest take ABC's own
+     - ``flow/settings.tcl``; specification, section "Mapping in the flow"; run record "Mapping by unit from placed timing"
+     - 54,551 synthesized cells against 55,325
+   * - Scan chains end on configuration registers, so that their output pads stay still in func mode
+     - ``flow/scan_chains.py``
+     - Pads draw 0.054 mW over the virus window on the ECO database against 4.78 mW at release 1.2 (9.2 mW in the first release 1.3 build, whose chain 3 ended on the ADC FIFO's write pointer)
+   * - The route ECO stage stops on any router marker; the ECO's stamps read only the tables that its stages use; ``make signoff`` also runs ``make eco-targets`` and the power breakdown
+     - ``flow/markers.tcl``, ``eco/config_tables.py``, ``Makefile``; run record "Route ECO: stop on router markers, ECO stamps, hot-spot targets in sign-off"
+     - 0 markers in both route ECO stages of the release build; ``make eco-targets`` passes on both rails and all 9 spots
+   * - Power breakdown by group, unit and clock level
+     - ``scripts/power_breakdown.py``; ``runs/power_breakdown.rst``
+     - Generated from the release build
+   * - The drop ECO's goals derived again on the first release 1.3 level (commit 747e38d): drop 3.48 mV, power between 68.0 and 88.0 mW
+     - ``signoff/kenema_eco.toml``
+     - 3.409 mV and 69.9 mW on the ECO database
+
+Departures
+~~~~~~~~~~
+
+- The taps do not carry equal loads. Each sink hangs from its nearest tap (173 to 1,589 fF of clock pins in the first release 1.3 build), because equal shares pulled sinks up to 2.3 mm from their tap. The frame path's gate, whose seven macros span 2.2 mm, hangs from the row node above its tap, two stages earlier.
+- The core outline is the one fixed at RTL freeze (1,764.48 um by 1,765.26 um in the 2,526 um die), so the smaller netlist fills it less: 51.21% by the project's script on the level.
+- The drop ECO's goals were derived on the level of the first release 1.3 build (commit 747e38d, 3.921 mV and 78.9 mW). The release build's level drops 3.885 mV at 69.8 mW, since its scan output pads no longer toggle, and by the same rule its drop goal would be 3.45 mV. The ECO database's 3.409 mV meets both.
+- Sign-off's ``clock_skew_ns`` is no release goal. It reads the widest spread of any clock in any mode, 0.633 ns on the ECO database, which comes from the shift-mode test clock trees. The release goal of 0.5 ns is held on ``core_clk`` by the project's clock check.
+- Departures of release 1.2 that stand: two bands, nine memories, 54,551 synthesized cells against about 32,000, and the two multicycle paths inside the core clock.
+
+Build
+~~~~~
+
+The pass took 293 minutes. Synthesis to the sealed and filled GDS took 157 minutes, an hour of it in the fix route's func session. The level's sign-off ran beside the ECO, whose stages from the before run to its GDS took about 85 minutes and its sign-off 31 minutes.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- In shift mode the ADC and host trees reach their flops up to 0.49 ns before the core tree's mean, because the test clock muxes' feed is balanced before routing only.
+- The flow's shift-mode view of the ADC data inputs is about 0.45 ns more pessimistic than sign-off's, so their hold delay chains are longer than hold needs. The first release 1.3 build's ECO missed the setup goal on one of them (+0.416 ns), and the release build reads +0.580 ns there.
 
 Release 1.2
 -----------

@@ -356,5 +356,25 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 54,551 synthesized (2 bands)
      - 866,891
+   * - :doc:`27_release_1_3`
+     - 4c1d60c ``make signoff RECORD=--record`` in one pass from a clean checkout: level
+     - GDS, sign-off (``SIGNOFF PASS``) and own checks (14 of 14)
+     - +0.614 / 0
+     - +19.64
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 54,551 synthesized (2 bands)
+     - 868,092
+   * - :doc:`27_release_1_3`
+     - 4c1d60c, same pass: drop ECO, release 1.3 (``make eco-cases`` and ``make eco-scan`` failed on faults of the checks, mended in deffcb9)
+     - GDS, sign-off and ``--release`` (``SIGNOFF PASS``)
+     - +0.539 / 0
+     - +19.36
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 54,551 synthesized (2 bands)
+     - 874,477
 
 The bench runs are recorded in :doc:`bench`.
