@@ -239,8 +239,8 @@ Release 1.2 was reviewed after its sign-off. The findings and what closes each a
    * - R4-6
      - ``make eco-targets`` failed on 6 of 12 named hot spots and was not among the checks of ``make signoff``.
      - moderate
-     - It runs in ``make signoff``, and its targets follow the new level's before map. Open until the release build meets them or three attempts are listed.
-     - ``make eco-targets`` in the release run (open)
+     - It runs in ``make signoff``, and its targets follow the new level's before map. In the release 1.3 build both rails and all 9 spots met their targets (VSS 3.409 mV against 3.664 mV).
+     - ``make eco-targets`` in the release 1.3 build (run record "Release 1.3 build: one pass from a clean checkout")
    * - R4-7
      - The pad level of the clock took 0.45 ns against its 0.35 ns budget.
      - minor

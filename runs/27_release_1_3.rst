@@ -65,7 +65,7 @@ Own checks and the ECO's checks
 Two ECO checks failed, each on a fault of its own:
 
 - ``make eco-cases``: the marker case expected the Metal4 marker that the ECO's route ECO stage left in the release 1.2 build, and this build left none, so the stop passed where the case wanted it to fail. The electrical case in the same target expected release 1.2's one pin over (the FIR macro's ``A_DOUT[0]``) on the func session, where this build had two on an FFT butterfly net. Commit deffcb9 gives the marker case a committed report with release 1.2's marker, on which the stop fails, and holds both route ECO reports of the build to no marker; the electrical case takes any count of pins over. Run by hand from that commit on this build's databases, every part of ``make eco-cases`` passes, and the marker stop fails on the committed report as required.
-- ``make eco-scan``: ``scripts/scan_description.py`` stopped with ``FAIL u_core.u_power_accumulator.spec_valid_pipe[1]$_DFF_PN0_ takes its scan enable from net18295``. The scan enable reaches that flop through 17 buffers and delay cells, which the ECO's repair and the flow's hold repair left, and the tracer followed at most 16. It now follows any depth, bounded by the nets it has seen, and from deffcb9 it traces all four chains of ``eco.odb`` (``doc/scan_description.txt``). The chain test above had shifted all four chains through the same netlist.
+- ``make eco-scan``: ``scripts/scan_description.py`` stopped with ``FAIL u_core.u_power_accumulator.spec_valid_pipe[1]$_DFF_PN0_ takes its scan enable from net18295``. The scan enable reaches that flop through 17 buffers and delay cells, which the ECO's repair and the flow's hold repair left, and the tracer followed at most 16. It now follows any depth, bounded by the nets it has seen, and from deffcb9 it traces all four chains of ``eco.odb`` (``doc/scan_description.txt``). The chain test above had shifted all four chains through the same netlist. On a copy of ``eco.odb`` whose ``spec_valid_pipe[1]`` takes its scan enable pin from its data net, the mended tracer stops with ``FAIL ... takes its scan enable from net13561``, so its bad case still fails.
 
 The one-pass run at deffcb9 or later, with these checks in it, has not been made.
 
