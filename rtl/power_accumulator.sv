@@ -81,16 +81,14 @@ module power_accumulator
   logic [N_BANDS-1:0] frozen;
   logic [N_BANDS-1:0] write_enable;
   logic               pipeline_empty;
+  logic               pass_in_gap;   // a clear has come since the pass started
 
   assign pipeline_empty = ~issuing & (in_flight == '0) & (write_enable == '0);
 
+  // A pass under way runs over all 512 bins through a gap, because a pass cut short would leave
+  // the band's accumulator with two frames in it. The gap stops new passes upstream.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_active <= 1'b0;
-      issuing <= 1'b0;
-      in_flight <= '0;
-      pass_done <= 1'b0;
-    end else if (clear) begin
       pass_active <= 1'b0;
       issuing <= 1'b0;
       in_flight <= '0;
@@ -111,6 +109,14 @@ module power_accumulator
           pass_active <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_in_gap <= 1'b0;
+    end else begin
+      pass_in_gap <= clear | (pass_in_gap & ~pass_start);
     end
   end
 
@@ -314,8 +320,6 @@ module power_accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
-    end else if (clear) begin
-      write_enable <= '0;
     end else begin
       write_enable <= pass_onehot & {N_BANDS{in_flight[7] & ~frozen_pass}};
     end
@@ -358,11 +362,14 @@ module power_accumulator
   assign bist_dout_acc = a_dout;
 
   // INTEGRATIONS
-  // One pass ends at a time, so the counters of its band share one incrementer each.
+  // One pass ends at a time, so the counters of its band share one incrementer each. A pass that
+  // ends after a gap has begun leaves the counters, FRAME_END and the fit request as the gap set
+  // them, so that the next frame starts a new integration.
   logic [15:0] integrated_selected;
   logic [15:0] frozen_selected;
   logic [15:0] integrated_next;
   logic        integration_complete;
+  logic        pass_counted;
 
   always_comb begin
     integrated_selected = '0;
@@ -375,6 +382,7 @@ module power_accumulator
 
   assign integrated_next = first_frame ? 16'd1 : increment(integrated_selected);
   assign integration_complete = (fit_frames != 16'd0) && (integrated_next >= fit_frames);
+  assign pass_counted = pass_done & ~pass_in_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,9 +400,9 @@ module power_accumulator
     end else begin
       fit_req <= '0;
       for (int b = 0; b < N_BANDS; b++) begin
-        if (pass_done && pass_onehot[b] && frozen_pass) begin
+        if (pass_counted && pass_onehot[b] && frozen_pass) begin
           frozen_frames[b] <= increment(frozen_selected);
-        end else if (pass_done && pass_onehot[b]) begin
+        end else if (pass_counted && pass_onehot[b]) begin
           frames_integrated[b] <= integrated_next;
           frame_end[b] <= frame_end_value;
           fit_req[b] <= integration_complete;
@@ -406,13 +414,15 @@ module power_accumulator
 
   // TWO-CYCLE PASS END
   // The pass select, the first-frame and frozen flags and the band counters change only at a pass
-  // start or at a pass end, and a pass end comes over 500 cycles after its start. So whenever
-  // pass_done is high, none of them has changed at the edge before, and the counters' next values
-  // and the fit request may take two cycles (the func mode's exception beside the register read).
-  // Written as one boolean, which Icarus parses as well as Verilator and Yosys.
+  // start, at a counted pass end or at a clear, a pass end comes over 500 cycles after its start,
+  // and a clear during the pass stops it being counted. So whenever pass_counted is high, none of
+  // them has changed at the edge before, and the counters' next values and the fit request may take
+  // two cycles (the func mode's exception beside the register read). Written as one boolean, which
+  // Icarus parses as well as Verilator and Yosys.
   assert property (@(posedge clk)
-    !rst_n || !pass_done || ($stable(pass_onehot) && $stable(first_frame) && $stable(frozen_pass) &&
-                             $stable(frames_integrated) && $stable(frozen_frames)));
+    !rst_n || !pass_counted ||
+    ($stable(pass_onehot) && $stable(first_frame) && $stable(frozen_pass) &&
+     $stable(frames_integrated) && $stable(frozen_frames)));
 
   // FREEZE FOR HOST READS
   // A band freezes only between its passes, and a pass that starts frozen writes nothing.

@@ -71,6 +71,7 @@ module tune_fitter
   logic [8:0]         next_centre;
   logic [15:0]        low_centroid;
 
+  logic [23:0]        product_period;   // REV_PERIOD taken for the tune product
   logic [15:0]        delta;
   logic [15:0]        offset;
   logic [4:0]         step;
@@ -249,7 +250,7 @@ module tune_fitter
     addend_a = sum_rank;
     addend_b = 43'(sum_power);
     if (state == MULTIPLY) begin
-      addend_b = delta[step[3:0]] ? 43'(rev_period) : '0;
+      addend_b = delta[step[3:0]] ? 43'(product_period) : '0;
     end else if (state == INTEGRATE || state == PROPORTIONAL) begin
       addend_a = 43'(integral[band]);
       addend_b = 43'(32'($signed(error)));
@@ -274,6 +275,16 @@ module tune_fitter
 
   // The tune product is formed from the low bit of delta up, shifting right
   // each step, so sum_rank ends holding only the product above bit 16.
+  // REV_PERIOD is held from SPACING on, because a timing window can close
+  // during the 16 steps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_period <= '0;
+    end else if (state == SPACING) begin
+      product_period <= rev_period;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_rank <= '0;
@@ -351,7 +362,7 @@ module tune_fitter
           fit_good[b] <= state == FINISH;
           fit_no_power[b] <= state != FINISH;
           if (state == FINISH) begin
-            tune[b] <= {rev_period != '0, sum_rank[15:0]};
+            tune[b] <= {product_period != '0, sum_rank[15:0]};
             centroids[b] <= {centroid, low_centroid};
           end
         end
