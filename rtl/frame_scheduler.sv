@@ -38,13 +38,16 @@ module frame_scheduler
   logic [N_BANDS-1:0]       request;
   logic [N_BANDS-1:0]       waiting;
   logic [N_BANDS-1:0]       written_before;
+  logic [N_BANDS-1:0]       full_before;  // hist_full as samples_since sees it
   logic [N_BANDS-1:0]       started;
 
   assign hop_samples = (hop == 9'd0) ? 10'd512 : {1'b0, hop};
 
+  // The fill is taken one cycle late to line it up with samples_since. hist_full already counts
+  // a write in the cycle that hist_written flags it, and samples_since counts it a cycle later.
   always_comb begin
     for (int band = 0; band < N_BANDS; band++) begin
-      request[band] = hist_full[band] & (samples_since[band] >= hop_samples);
+      request[band] = full_before[band] & (samples_since[band] >= hop_samples);
       started[band] = load_start & (load_band == 2'(band));
     end
   end
@@ -54,14 +57,17 @@ module frame_scheduler
       samples_since <= '0;
       waiting <= '0;
       written_before <= '0;
+      full_before <= '0;
       overrun <= '0;
     end else if (clear) begin
       samples_since <= '0;
       waiting <= '0;
       written_before <= '0;
+      full_before <= '0;
       overrun <= '0;
     end else begin
       written_before <= hist_written;
+      full_before <= hist_full;
       overrun <= request & waiting & ~started;
       waiting <= (waiting & ~started) | request;
       for (int band = 0; band < N_BANDS; band++) begin
