@@ -37,7 +37,6 @@ module frame_scheduler
   logic [N_BANDS-1:0][9:0]  samples_since;
   logic [N_BANDS-1:0]       request;
   logic [N_BANDS-1:0]       waiting;
-  logic [N_BANDS-1:0]       written_before;
   logic [N_BANDS-1:0]       full_before;  // hist_full as samples_since sees it
   logic [N_BANDS-1:0]       started;
 
@@ -56,17 +55,14 @@ module frame_scheduler
     if (!rst_n) begin
       samples_since <= '0;
       waiting <= '0;
-      written_before <= '0;
       full_before <= '0;
       overrun <= '0;
     end else if (clear) begin
       samples_since <= '0;
       waiting <= '0;
-      written_before <= '0;
       full_before <= '0;
       overrun <= '0;
     end else begin
-      written_before <= hist_written;
       full_before <= hist_full;
       overrun <= request & waiting & ~started;
       waiting <= (waiting & ~started) | request;
@@ -86,7 +82,6 @@ module frame_scheduler
   logic [1:0]         chosen_band;
   logic               chosen;
   logic [N_BANDS-1:0] chosen_onehot;
-  logic [15:0]        chosen_count;
 
   always_comb begin
     chosen = 1'b0;
@@ -104,10 +99,8 @@ module frame_scheduler
       end
     end
 
-    chosen_count = '0;
     for (int band = 0; band < N_BANDS; band++) begin
       chosen_onehot[band] = (chosen_band == 2'(band));
-      chosen_count = chosen_count | (hist_count[band] & {16{chosen_onehot[band]}});
     end
   end
 
@@ -128,9 +121,9 @@ module frame_scheduler
   logic [15:0]  front_frame_end;
   logic         quiet;
 
-  // A load starts only when the band's history was not written in this or the last cycle, so
-  // that the loader's write pointer and hist_count both match the memory contents.
-  assign quiet = ((hist_written | written_before) & chosen_onehot) == '0;
+  // A load starts only when hist_written of the band is low, so that the loader's write pointer
+  // holds every write to the memory.
+  assign quiet = (hist_written & chosen_onehot) == '0;
   assign load_start = (front_state == FRONT_IDLE) & chosen & quiet;
   assign load_band = chosen_band;
   assign fft_start = (front_state == FRONT_LOADED) & ~pass_active;
@@ -185,16 +178,38 @@ module frame_scheduler
   end
 
   // FRAME TAGS
+  // The frame end is the band's count two cycles after the load start. A write of the band in
+  // the load-start cycle or the next one holds the loader's first read until after it, and the
+  // count then includes that write. Writes are at least 32 cycles apart, so no later write can
+  // come before the first read.
+  logic [1:0]  load_age;
+  logic [15:0] front_count;
+
+  always_comb begin
+    front_count = '0;
+    for (int band = 0; band < N_BANDS; band++) begin
+      if (front_band == 2'(band)) begin
+        front_count = hist_count[band];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_age <= '0;
       front_band <= '0;
       front_frame_end <= '0;
       pass_band <= '0;
       pass_frame_end <= '0;
     end else begin
+      load_age <= {load_age[0], load_start};
+
       if (load_start) begin
         front_band <= chosen_band;
-        front_frame_end <= chosen_count;
+      end
+
+      if (load_age[1]) begin
+        front_frame_end <= front_count;
       end
 
       if (fft_done) begin

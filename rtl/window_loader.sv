@@ -60,25 +60,50 @@ module window_loader
   end
 
   // READ REQUESTS
-  // A request that the history writer refuses is repeated in the next cycle.
+  // A request that the history writer refuses is repeated in the next cycle. Until the first
+  // read is granted, a write of the band moves the oldest sample on by one, and the request is
+  // held in the cycle that hist_written flags it, because the write pointer takes that write
+  // only at the end of the cycle.
   logic       issuing;
+  logic       first_read;  // no read of this load granted yet
+  logic       band_written;
+  logic       first_moved;
   logic [8:0] point;
   logic [8:0] oldest;
   logic       granted;
 
-  assign granted = issuing & hist_rd_gnt;
-  assign hist_rd_req = issuing;
+  always_comb begin
+    band_written = 1'b0;
+    for (int band = 0; band < N_BANDS; band++) begin
+      if (hist_rd_band == 2'(band)) begin
+        band_written = hist_written[band];
+      end
+    end
+  end
+
+  assign first_moved = first_read & band_written;
+  assign granted = hist_rd_req & hist_rd_gnt;
+  assign hist_rd_req = issuing & ~first_moved;
   assign hist_rd_addr = oldest + point;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
+      first_read <= 1'b0;
     end else if (clear) begin
       issuing <= 1'b0;
+      first_read <= 1'b0;
     end else if (load_start) begin
       issuing <= 1'b1;
-    end else if (granted && point == 9'd511) begin
-      issuing <= 1'b0;
+      first_read <= 1'b1;
+    end else begin
+      if (granted && point == 9'd511) begin
+        issuing <= 1'b0;
+      end
+
+      if (granted) begin
+        first_read <= 1'b0;
+      end
     end
   end
 
@@ -91,6 +116,8 @@ module window_loader
       point <= '0;
       oldest <= write_pointer[load_band];
       hist_rd_band <= load_band;
+    end else if (first_moved) begin
+      oldest <= oldest + 9'd1;
     end else if (granted) begin
       point <= point + 9'd1;
     end
