@@ -109,12 +109,10 @@ module mbist_controller
       bist_read <= 1'b0;
       bist_addr <= '0;
       bist_data <= 1'b0;
-      bist_end <= 1'b0;
       bist_done <= 1'b0;
     end else begin
       bist_write <= 1'b0;
       bist_read <= 1'b0;
-      bist_end <= 1'b0;
       case (state)
         IDLE: begin
           if (bist_start) begin
@@ -169,7 +167,6 @@ module mbist_controller
         end
 
         default: begin
-          bist_end <= 1'b1;
           bist_done <= 1'b1;
           state <= IDLE;
         end
@@ -178,6 +175,10 @@ module mbist_controller
   end
 
   assign bist_busy = state != IDLE;
+
+  // The clears of RUN and the fill count are taken in the FINISH cycle, so
+  // they land at the edge that raises BIST_DONE and drops BIST_BUSY.
+  assign bist_end = state == FINISH;
   assign bist_group = state == RUN ? 3'b001 << group : 3'b000;
 
   assign bist_select_fft = select[MEM_FFT0 +: 4];
