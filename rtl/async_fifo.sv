@@ -5,12 +5,14 @@ module async_fifo #(
 ) (
   input  logic                       wr_clk,
   input  logic                       wr_rst_n,
+  input  logic                       wr_clear = 1'b0, // synchronous empty, full while held
   input  logic                       wr_en,
   input  logic [WIDTH-1:0]           wr_data,
   output logic                       wr_full,
   output logic [$clog2(DEPTH):0]     wr_count, // entries as seen by the writer, never below the true count
   input  logic                       rd_clk,
   input  logic                       rd_rst_n,
+  input  logic                       rd_clear = 1'b0, // synchronous empty
   input  logic                       rd_en,
   output logic [WIDTH-1:0]           rd_data,
   output logic                       rd_empty
@@ -45,6 +47,10 @@ module async_fifo #(
       wr_bin <= '0;
       wr_gray <= '0;
       wr_full <= 1'b1;
+    end else if (wr_clear) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+      wr_full <= 1'b1;
     end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_next;
@@ -52,12 +58,10 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (wr_push) begin
+  // The words have no reset, so that a reset of the writing side never changes a word
+  // that the reader may be taking in that cycle.
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
       storage[wr_bin[AW-1:0]] <= wr_data;
     end
   end
@@ -86,6 +90,10 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_empty <= 1'b1;
+    end else if (rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
       rd_empty <= 1'b1;

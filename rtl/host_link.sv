@@ -14,8 +14,10 @@ module host_link (
   output logic       rx_valid,
   input  logic       rx_pop,
   input  logic [7:0] tx_byte,
+  input  logic       tx_status_end,      // last byte of a reset status packet
   input  logic       tx_push,
   output logic       tx_full,
+  output logic       status_delivered,
   output logic       link_reset
 );
 
@@ -23,8 +25,8 @@ module host_link (
 
   logic             either_rst_n;
   logic             host_side_rst_n;
+  logic             host_core_rst_n;
   logic             core_side_rst_n;
-  logic             link_up;
 
   logic             rx_take;
   logic             rx_take_q;
@@ -34,12 +36,18 @@ module host_link (
   logic             link_open;
   logic             link_open_next;
 
-  logic [7:0]       tx_rd_data;
+  logic [8:0]       tx_rd_data;
   logic             tx_rd_empty;
   logic             rx_rd_empty;
+  logic             tx_status_last;
+  logic             delivered_toggle;
+  logic             delivered_core;
+  logic             delivered_seen;
 
   // RESETS
-  // Both FIFO sides are reset by either pin, so neither keeps a stale pointer.
+  // The host side of both FIFOs is reset by either pin. The core side is reset by rst_n
+  // alone and emptied synchronously by link_reset, because host_rst_n may reach core_clk
+  // logic only through the two flops of u_link_reset_sync.
   assign either_rst_n = host_rst_n & rst_n_pin;
 
   reset_sync u_host_reset_sync (
@@ -49,21 +57,26 @@ module host_link (
     .rst_n_out (host_side_rst_n)
   );
 
+  reset_sync u_host_core_reset_sync (
+    .clk       (host_clk),
+    .rst_n_in  (rst_n_pin),
+    .test_mode (test_mode),
+    .rst_n_out (host_core_rst_n)
+  );
+
   reset_sync u_core_reset_sync (
     .clk       (clk),
-    .rst_n_in  (either_rst_n),
+    .rst_n_in  (rst_n_pin),
     .test_mode (test_mode),
     .rst_n_out (core_side_rst_n)
   );
 
   sync_2ff u_link_reset_sync (
     .clk   (clk),
-    .rst_n (host_rst_n),
-    .d     (1'b1),
-    .q     (link_up)
+    .rst_n (core_side_rst_n),
+    .d     (~host_rst_n),
+    .q     (link_reset)
   );
-
-  assign link_reset = ~link_up;
 
   // HOST RECEIVE REGISTERS
   assign rx_take = host_rx_valid & host_rx_ready;
@@ -104,12 +117,14 @@ module host_link (
   ) u_rx_fifo (
     .wr_clk   (host_clk),
     .wr_rst_n (host_side_rst_n),
+    .wr_clear (1'b0),
     .wr_en    (rx_take_q),
     .wr_data  (rx_byte_q),
     .wr_full  (),
     .wr_count (rx_count),
     .rd_clk   (clk),
     .rd_rst_n (core_side_rst_n),
+    .rd_clear (link_reset),
     .rd_en    (rx_pop),
     .rd_data  (rx_byte),
     .rd_empty (rx_rd_empty)
@@ -119,17 +134,19 @@ module host_link (
 
   // CORE TO HOST FIFO
   async_fifo #(
-    .WIDTH (8),
+    .WIDTH (9),
     .DEPTH (DEPTH)
   ) u_tx_fifo (
     .wr_clk   (clk),
     .wr_rst_n (core_side_rst_n),
+    .wr_clear (link_reset),
     .wr_en    (tx_push),
-    .wr_data  (tx_byte),
+    .wr_data  ({tx_status_end, tx_byte}),
     .wr_full  (tx_full),
     .wr_count (),
     .rd_clk   (host_clk),
     .rd_rst_n (host_side_rst_n),
+    .rd_clear (1'b0),
     .rd_en    (1'b1),
     .rd_data  (tx_rd_data),
     .rd_empty (tx_rd_empty)
@@ -140,12 +157,43 @@ module host_link (
     if (!host_side_rst_n) begin
       host_tx_valid <= 1'b0;
       host_tx_data <= '0;
+      tx_status_last <= 1'b0;
     end else begin
       host_tx_valid <= ~tx_rd_empty;
+      tx_status_last <= ~tx_rd_empty & tx_rd_data[8];
       if (!tx_rd_empty) begin
-        host_tx_data <= tx_rd_data;
+        host_tx_data <= tx_rd_data[7:0];
       end
     end
   end
+
+  // STATUS DELIVERY
+  // A reset status packet has left whole once its last byte has been on the pins for a
+  // whole host_clk cycle. The toggle is reset by rst_n alone, so that a delivery just
+  // before a link reset still reaches the packet engine.
+  always_ff @(posedge host_clk or negedge host_core_rst_n) begin
+    if (!host_core_rst_n) begin
+      delivered_toggle <= 1'b0;
+    end else if (host_tx_valid && tx_status_last) begin
+      delivered_toggle <= ~delivered_toggle;
+    end
+  end
+
+  sync_2ff u_delivered_sync (
+    .clk   (clk),
+    .rst_n (core_side_rst_n),
+    .d     (delivered_toggle),
+    .q     (delivered_core)
+  );
+
+  always_ff @(posedge clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      delivered_seen <= 1'b0;
+    end else begin
+      delivered_seen <= delivered_core;
+    end
+  end
+
+  assign status_delivered = delivered_core ^ delivered_seen;
 
 endmodule
