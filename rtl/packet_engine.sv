@@ -9,8 +9,10 @@ module packet_engine
   input  logic        rx_valid,
   output logic        rx_pop,
   output logic [7:0]  tx_byte,
+  output logic        tx_status_end,
   output logic        tx_push,
   input  logic        tx_full,
+  input  logic        status_delivered,
   input  logic        link_reset,
 
   output logic        reg_write,
@@ -112,6 +114,8 @@ module packet_engine
   resp_kind_t  resp_kind;
   logic [1:0]  status_cause;               // bit 0 core reset, bit 1 link reset
   logic [1:0]  sent_cause;
+  logic        status_queued;              // a status packet is on its way to the pins
+  logic        status_due;
   logic [7:0]  nak_reason;
   logic [2:0]  head_index;
   logic        tx_escaped;
@@ -147,7 +151,8 @@ module packet_engine
   logic        window_go;
 
   // RECEIVE BYTE CLASSES
-  assign parse_enable = (tx_state == TX_IDLE) & (status_cause == 2'b00) & ~link_reset & ~win_busy;
+  assign status_due = (status_cause != 2'b00) & ~status_queued;
+  assign parse_enable = (tx_state == TX_IDLE) & ~status_due & ~link_reset & ~win_busy;
   assign rx_pop = rx_valid & parse_enable;
   assign rx_take = rx_pop;
   assign rx_is_start = (rx_byte == PKT_SOF);
@@ -375,6 +380,7 @@ module packet_engine
   assign tx_send_escape = body_special & ~tx_escaped;
   assign tx_emit = (tx_state == TX_START) | tx_in_body;
   assign tx_push = tx_emit & ~tx_full & ~link_reset;
+  assign tx_status_end = (tx_state == TX_CRC) & (resp_kind == RESP_STATUS) & ~tx_send_escape;
   assign tx_advance = tx_push & ((tx_state == TX_START) | ~tx_send_escape);
 
   always_comb begin
@@ -397,7 +403,6 @@ module packet_engine
     if (!rst_n) begin
       tx_state <= TX_IDLE;
       resp_kind <= RESP_STATUS;
-      status_cause <= 2'b01;
       sent_cause <= '0;
       nak_reason <= '0;
       head_index <= '0;
@@ -418,17 +423,15 @@ module packet_engine
 
       if (link_reset) begin
         tx_state <= TX_IDLE;
-        status_cause[1] <= 1'b1;
         tx_escaped <= 1'b0;
         fetch_pending <= 1'b0;
         spec_active <= 1'b0;
       end else begin
         case (tx_state)
           TX_IDLE: begin
-            if (status_cause != 2'b00) begin
+            if (status_due) begin
               resp_kind <= RESP_STATUS;
               sent_cause <= status_cause;
-              status_cause <= 2'b00;
               tx_state <= TX_START;
             end else if (packet_good) begin
               tx_state <= TX_DECODE;
@@ -577,6 +580,29 @@ module packet_engine
             end
           end
         endcase
+      end
+    end
+  end
+
+  // RESET STATUS CAUSE
+  // A cause bit is kept until the packet that carries it has left the chip whole. A link
+  // reset drops a queued packet, so the next one carries every bit still owed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_cause <= 2'b01;
+      status_queued <= 1'b0;
+    end else begin
+      if (status_delivered) begin
+        status_cause <= status_cause & ~sent_cause;
+      end
+      if (link_reset) begin
+        status_cause[1] <= 1'b1;
+      end
+
+      if (link_reset || status_delivered) begin
+        status_queued <= 1'b0;
+      end else if (tx_state == TX_IDLE && status_due) begin
+        status_queued <= 1'b1;
       end
     end
   end
