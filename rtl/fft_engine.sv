@@ -244,7 +244,7 @@ module fft_engine (
       bank_men <= '0;
       bank_wen <= '0;
     end else if (clear) begin
-      bank_men <= '0;
+      bank_men <= power_read;
       bank_wen <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin

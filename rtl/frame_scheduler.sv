@@ -136,7 +136,7 @@ module frame_scheduler
       last_band <= 2'(N_BANDS - 1);
     end else if (clear) begin
       front_state <= FRONT_IDLE;
-      pass_active <= 1'b0;
+      pass_active <= pass_active & ~pass_done;
       pass_start <= 1'b0;
       last_band <= 2'(N_BANDS - 1);
     end else begin

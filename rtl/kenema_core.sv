@@ -148,8 +148,10 @@ module kenema_core
   logic       rx_valid;
   logic       rx_pop;
   logic [7:0] tx_byte;
+  logic       tx_status_end;
   logic       tx_push;
   logic       tx_full;
+  logic       status_delivered;
   logic       link_reset;
 
   host_link u_host_link (
@@ -167,8 +169,10 @@ module kenema_core
     .rx_valid      (rx_valid),
     .rx_pop        (rx_pop),
     .tx_byte       (tx_byte),
+    .tx_status_end (tx_status_end),
     .tx_push       (tx_push),
     .tx_full       (tx_full),
+    .status_delivered (status_delivered),
     .link_reset    (link_reset)
   );
 
@@ -204,8 +208,10 @@ module kenema_core
     .rx_valid      (rx_valid),
     .rx_pop        (rx_pop),
     .tx_byte       (tx_byte),
+    .tx_status_end (tx_status_end),
     .tx_push       (tx_push),
     .tx_full       (tx_full),
+    .status_delivered (status_delivered),
     .link_reset    (link_reset),
     .reg_write     (reg_write),
     .reg_read      (reg_read),

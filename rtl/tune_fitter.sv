@@ -72,6 +72,8 @@ module tune_fitter
   logic [15:0]        low_centroid;
 
   logic [23:0]        product_period;   // REV_PERIOD taken for the tune product
+  logic [4:0]         integral_shift;   // LOOP_GAINS taken for the trim update
+  logic [4:0]         proportional_shift;
   logic [15:0]        delta;
   logic [15:0]        offset;
   logic [4:0]         step;
@@ -219,7 +221,7 @@ module tune_fitter
         INTEGRATE: begin
           error <= $signed(error) >>> 1;
           step <= step + 1'b1;
-          if (step == ki_shift) begin
+          if (step == integral_shift) begin
             error <= {offset, 9'd0};
             step <= '0;
             state <= PROPORTIONAL;
@@ -229,7 +231,7 @@ module tune_fitter
         PROPORTIONAL: begin
           error <= $signed(error) >>> 1;
           step <= step + 1'b1;
-          if (step == kp_shift) begin
+          if (step == proportional_shift) begin
             state <= FINISH;
           end
         end
@@ -275,13 +277,17 @@ module tune_fitter
 
   // The tune product is formed from the low bit of delta up, shifting right
   // each step, so sum_rank ends holding only the product above bit 16.
-  // REV_PERIOD is held from SPACING on, because a timing window can close
-  // during the 16 steps.
+  // REV_PERIOD and the loop gains are held from SPACING on, because a timing
+  // window can close and the host can write LOOP_GAINS during the steps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_period <= '0;
+      integral_shift <= '0;
+      proportional_shift <= '0;
     end else if (state == SPACING) begin
       product_period <= rev_period;
+      integral_shift <= ki_shift;
+      proportional_shift <= kp_shift;
     end
   end
 
@@ -336,10 +342,10 @@ module tune_fitter
     end else begin
       for (int b = 0; b < N_BANDS; b++) begin
         if (band == 2'(b)) begin
-          if (state == INTEGRATE && step == ki_shift) begin
+          if (state == INTEGRATE && step == integral_shift) begin
             integral[b] <= adder_sum[31:0];
           end
-          if (state == PROPORTIONAL && step == kp_shift) begin
+          if (state == PROPORTIONAL && step == proportional_shift) begin
             trim[b] <= adder_sum[31:0];
           end
           if (fit_end) begin
