@@ -38,6 +38,9 @@ module revolution_timer
   logic        too_short;
   logic        accepted;
   logic        publish;
+  logic        window_start;
+  logic [2:0]  window_log2;                // REV_CONFIG of the window under way
+  logic [7:0]  window_tolerance;
   logic [15:0] estimate;
   logic [7:0]  intervals;
   logic [7:0]  window_length;
@@ -76,6 +79,21 @@ module revolution_timer
     end
   end
 
+  // WINDOW SETTINGS
+  // A window keeps the length and tolerance that it started with. A shorter
+  // length taken in mid-window would let the interval count run past it.
+  assign window_start = sample_valid && marker_edge && (state == SEARCH || !accepted || window_full) && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_log2 <= '0;
+      window_tolerance <= '0;
+    end else if (window_start) begin
+      window_log2 <= rev_log2;
+      window_tolerance <= rev_tolerance;
+    end
+  end
+
   // INTERVAL CHECKS
   // An interval over 65,535 samples is a timeout even with an estimate, so
   // every accepted interval fits 16 bits and REV_PERIOD fits 24. The
@@ -84,16 +102,16 @@ module revolution_timer
   assign interval = {1'b0, elapsed} + 1'b1;
   assign difference = {1'b0, elapsed} - {1'b0, estimate};
   assign too_long = interval[16]
-                    || (state == TRACK && !difference[16] && (difference[15:8] != '0 || difference[7:0] >= rev_tolerance));
-  assign too_short = state == TRACK && difference[16] && (~difference[15:8] != '0 || ~difference[7:0] > rev_tolerance);
+                    || (state == TRACK && !difference[16] && (difference[15:8] != '0 || difference[7:0] >= window_tolerance));
+  assign too_short = state == TRACK && difference[16] && (~difference[15:8] != '0 || ~difference[7:0] > window_tolerance);
   assign accepted = marker_edge && state != SEARCH && !too_long && !too_short;
-  assign window_length = 8'd1 << rev_log2;
+  assign window_length = 8'd1 << window_log2;
   assign window_full = intervals + 1'b1 == window_length;
   assign publish = accepted && window_full && !clear;
 
   // PUBLISHED PERIOD
   assign count_next = window_count + 1'b1;
-  assign period_next = 24'({count_next, 8'd0} >> rev_log2);
+  assign period_next = 24'({count_next, 8'd0} >> window_log2);
   assign period_rounded = 16'((period_next + 24'd128) >> 8);
 
   // WINDOW SEQUENCE
