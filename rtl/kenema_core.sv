@@ -309,12 +309,16 @@ module kenema_core
 
   // CLOCK GATES
   // A gated unit gets its clock while it runs and for the one edge that
-  // applies a new clear, so it stops in its empty state.
+  // applies a new clear, so it stops in its empty state. A unit with work that
+  // outlasts the run (a frame, a fit, the base increments) keeps its clock until
+  // that work ends.
   logic clear_edge;
   logic datapath_enable;
   logic memory_enable;
   logic frame_enable;
   logic fitter_enable;
+  logic timer_enable;
+  logic increment_busy;
   logic [N_BANDS-1:0] frontend_clk;
   logic increment_clk;
   logic fir_clk;
@@ -328,6 +332,7 @@ module kenema_core
   assign memory_enable = datapath_enable | bist_busy;
   assign frame_enable = memory_enable | ~datapath_idle | spec_active | win_we | fitter_busy | (|fit_req);
   assign fitter_enable = gates_open | clear_edge | fitter_busy | (|fit_req);
+  assign timer_enable = datapath_enable | increment_busy;
 
   for (genvar b = 0; b < N_BANDS; b++) begin : g_frontend_gate
     clock_gate u_gate (
@@ -375,7 +380,7 @@ module kenema_core
 
   clock_gate u_timer_gate (
     .clk         (core_clk),
-    .enable      (datapath_enable),
+    .enable      (timer_enable),
     .test_enable (test_mode),
     .gclk        (timer_clk)
   );
@@ -671,7 +676,8 @@ module kenema_core
     .harmonic      (harmonic),
     .rev_period    (rev_period),
     .base_inc      (base_inc),
-    .marker_lost   (marker_lost)
+    .marker_lost   (marker_lost),
+    .increment_busy (increment_busy)
   );
 
   // MEMORY BIST

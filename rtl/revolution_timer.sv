@@ -12,7 +12,8 @@ module revolution_timer
   input  logic [N_BANDS-1:0][7:0]  harmonic,
   output logic [23:0]              rev_period,
   output logic [N_BANDS-1:0][31:0] base_inc,
-  output logic                     marker_lost
+  output logic                     marker_lost,
+  output logic                     increment_busy
 );
 
   typedef enum logic [1:0] {
@@ -169,8 +170,10 @@ module revolution_timer
   // BASE INCREMENTS
   // A period published while the increments are being formed waits in
   // increment_pending, and the sequence then runs again on the newest one. The
-  // sequence ignores clear because its period belongs to a window that ended cleanly.
+  // sequence ignores clear because its period belongs to a window that ended
+  // cleanly, and increment_busy holds the clock gate open until it ends.
   assign divider_start = increment_state == INC_IDLE && increment_pending;
+  assign increment_busy = increment_pending || increment_state != INC_IDLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
