@@ -6,6 +6,7 @@ module adc_capture (
   input  logic        rev_marker,
   input  logic        clk,                // ungated core clock
   input  logic        rst_n_pin,          // raw core reset
+  input  logic        core_rst_n,         // synchronized core reset
   input  logic        test_mode,
   output logic        sample_valid,
   output logic [13:0] sample_data,
@@ -15,6 +16,7 @@ module adc_capture (
 
   logic        either_rst_n;
   logic        adc_side_rst_n;
+  logic        adc_released;             // core copy of adc_side_rst_n
   logic        core_side_rst_n;
 
   logic [13:0] adc_data_q;
@@ -25,7 +27,7 @@ module adc_capture (
   logic        fifo_rd_empty;
 
   // RESETS
-  // Both FIFO sides are reset by either pin, so neither keeps a stale pointer.
+  // The ADC side is reset by either pin, so it never keeps a stale pointer.
   assign either_rst_n = adc_rst_n & rst_n_pin;
 
   reset_sync u_adc_reset_sync (
@@ -35,14 +37,22 @@ module adc_capture (
     .rst_n_out (adc_side_rst_n)
   );
 
-  reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_side_rst_n)
+  // The core side takes the ADC side's reset through a plain two-flop
+  // synchronizer, so that it is asserted and released on a core_clk edge and
+  // ADC_IN_RESET, the gap and the samples never change with the pin. The ADC
+  // side holds its reset for at least one adc_clk period after the pin
+  // rises, which is longer than a core_clk period, so no pulse is missed.
+  sync_2ff u_adc_reset_core_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (adc_side_rst_n),
+    .q     (adc_released)
   );
 
-  assign adc_in_reset = ~core_side_rst_n;
+  // Scan needs the reset pins in direct control of every flop.
+  assign core_side_rst_n = test_mode ? core_rst_n : adc_released;
+
+  assign adc_in_reset = ~adc_released;
 
   // PAD REGISTERS
   always_ff @(posedge adc_clk or negedge adc_side_rst_n) begin

@@ -136,6 +136,7 @@ module kenema_core
     .rev_marker    (rev_marker),
     .clk           (core_clk),          // ungated
     .rst_n_pin     (rst_n),             // raw pin
+    .core_rst_n    (core_rst_n),
     .test_mode     (test_mode),
     .sample_valid  (sample_valid),
     .sample_data   (sample_data),

@@ -149,9 +149,22 @@ reason = "FIFO words are read in the other domain only while the synchronized wr
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "adc_rst_n", "host_rst_n"]
+from = ["rst_n", "host_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_core.u_adc_capture.u_adc_reset_sync.stage1", "u_core.u_adc_capture.u_adc_reset_sync.stage2"]
+modes = ["func"]
+reason = "adc_rst_n clears only ADC-domain flops, asserted asynchronously and released through the two-flop reset synchronizer on adc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_capture.u_adc_reset_sync.stage2"]
+to = ["u_core.u_adc_capture.u_adc_reset_core_sync.stage1"]
+reason = "the ADC-domain reset reaches core_clk only through a two-flop synchronizer that the core reset clears, so ADC_IN_RESET, the gap, the clock gate enables, the ADC FIFO read side and the samples into the core are asserted and released on a core_clk edge"
 
 # DECKS
 [decks]
