@@ -59,7 +59,8 @@ set_input_delay -clock core_clk 0.0 $reset_inputs
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rev_marker]
 set_false_path -hold -from [get_ports rev_marker]
 
-# Every reset pin also reaches a synchronizer on the core clock.
+# rst_n and host_rst_n also reach a synchronizer on the core clock. adc_rst_n reaches only the ADC
+# clock's, and the core period bounds it as well, which is the stricter of the two.
 set_max_delay 8.695 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

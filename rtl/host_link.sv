@@ -10,6 +10,7 @@ module host_link (
   output logic [7:0] host_tx_data,
   output logic       host_tx_valid,
   input  logic       clk,                // ungated core clock
+  input  logic       core_rst_n,         // core reset after its synchronizer
   output logic [7:0] rx_byte,
   output logic       rx_valid,
   input  logic       rx_pop,
@@ -26,7 +27,6 @@ module host_link (
   logic             either_rst_n;
   logic             host_side_rst_n;
   logic             host_core_rst_n;
-  logic             core_side_rst_n;
 
   logic             rx_take;
   logic             rx_take_q;
@@ -64,16 +64,9 @@ module host_link (
     .rst_n_out (host_core_rst_n)
   );
 
-  reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n_pin),
-    .test_mode (test_mode),
-    .rst_n_out (core_side_rst_n)
-  );
-
   sync_2ff u_link_reset_sync (
     .clk   (clk),
-    .rst_n (core_side_rst_n),
+    .rst_n (core_rst_n),
     .d     (~host_rst_n),
     .q     (link_reset)
   );
@@ -123,7 +116,7 @@ module host_link (
     .wr_full  (),
     .wr_count (rx_count),
     .rd_clk   (clk),
-    .rd_rst_n (core_side_rst_n),
+    .rd_rst_n (core_rst_n),
     .rd_clear (link_reset),
     .rd_en    (rx_pop),
     .rd_data  (rx_byte),
@@ -138,7 +131,7 @@ module host_link (
     .DEPTH (DEPTH)
   ) u_tx_fifo (
     .wr_clk   (clk),
-    .wr_rst_n (core_side_rst_n),
+    .wr_rst_n (core_rst_n),
     .wr_clear (link_reset),
     .wr_en    (tx_push),
     .wr_data  ({tx_status_end, tx_byte}),
@@ -181,13 +174,13 @@ module host_link (
 
   sync_2ff u_delivered_sync (
     .clk   (clk),
-    .rst_n (core_side_rst_n),
+    .rst_n (core_rst_n),
     .d     (delivered_toggle),
     .q     (delivered_core)
   );
 
-  always_ff @(posedge clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       delivered_seen <= 1'b0;
     end else begin
       delivered_seen <= delivered_core;

@@ -160,6 +160,7 @@ module kenema_core
     .host_rst_n    (host_rst_n),        // raw pin
     .rst_n_pin     (rst_n),             // raw pin
     .test_mode     (test_mode),
+    .core_rst_n    (core_rst_n),
     .host_rx_data  (host_rx_data),
     .host_rx_valid (host_rx_valid),
     .host_rx_ready (host_rx_ready),

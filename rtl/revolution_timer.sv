@@ -62,6 +62,7 @@ module revolution_timer
   logic [1:0]  increment_band;
   logic [2:0]  harmonic_bit;
   logic [7:0]  harmonic_selected;
+  logic [N_BANDS-1:0][7:0] harmonic_taken;   // HARMONIC at the window's end
   logic [31:0] increment_sum;
   logic [31:0] increment_next;
 
@@ -203,7 +204,7 @@ module revolution_timer
     .remainder (remainder_unused)
   );
 
-  assign harmonic_selected = harmonic[increment_band];
+  assign harmonic_selected = harmonic_taken[increment_band];
   assign increment_next = (increment_sum << 1) + (harmonic_selected[harmonic_bit] ? quotient : 32'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,6 +213,7 @@ module revolution_timer
       divisor <= '0;
       increment_band <= '0;
       harmonic_bit <= '0;
+      harmonic_taken <= '0;
       increment_sum <= '0;
       base_inc <= '0;
     end else begin
@@ -219,6 +221,7 @@ module revolution_timer
         INC_IDLE: begin
           if (increment_pending) begin
             divisor <= rev_period;
+            harmonic_taken <= harmonic;
             increment_state <= INC_DIVIDE;
           end
         end
