@@ -3,7 +3,7 @@ Kenema-SSP specification
 
 Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. A 14-bit, 100 MSPS ADC sample stream is split into N_BANDS harmonic bands, two in this design (see "Sizing"). Each band is mixed to baseband, decimated by 128 to 781.25 kSPS complex, windowed, transformed by a 512-point FFT every 128 samples and integrated as a power spectrum. A fitter finds the two betatron sidebands of every band, reports the tune and trims the band's NCO. A byte-wide host link carries configuration, spectrum readout and memory BIST commands, as defined in the interface note.
 
-The RTL is frozen at commit 07ab48a. Every RTL change after the freeze names its reason (a report, a review finding or a failing test), and the only ones so far are the assertions of the packet engine and the power accumulator, which synthesis ignores.
+The RTL is frozen at commit 07ab48a. Every RTL change after the freeze names its reason (a report, a review finding or a failing test).
 
 Arithmetic
 ----------
@@ -74,7 +74,7 @@ After K accumulated frames (FIT_FRAMES) the band's integration is complete and i
 If sumP is 0 in any pass, the fit ends with no result: FIT_STATUS shows "no power", and the tune, centroids and trim keep their values. Otherwise, from the last pass's centroids cl and ch:
 
 - spacing ``delta = (ch - cl) mod 65536``
-- ``TUNE = ((delta * REV_PERIOD) >> 16) mod 65536``, valid when REV_PERIOD is not 0
+- ``TUNE = ((delta * REV_PERIOD) >> 16) mod 65536``, valid when REV_PERIOD is not 0, with one REV_PERIOD value taken when the product starts and used for every step and for the valid bit
 - centre offset ``e = signed16((cl + (delta >> 1)) mod 65536)``, in bins with 7 fraction bits
 
 When the trim loop is on and MARKER_LOST is clear, the loop filter updates ``err = e * 512`` (one bin is 2^16 increment units), ``integral = integral + (err >>> ki)`` and ``trim = integral + (err >>> kp)``, 32 bits and wrapping. A gap clears integral and trim.
@@ -82,7 +82,7 @@ When the trim loop is on and MARKER_LOST is clear, the loop filter updates ``err
 Revolution timer
 ~~~~~~~~~~~~~~~~
 
-The timer counts ADC samples and sees a marker edge where the synchronized marker bit of a sample is 1 and that of the sample before is 0. A timing window is 2^m marker intervals (REV_CONFIG). After a restart, the first complete interval becomes the provisional estimate, and each later interval of that window must lie within the tolerance of it. After a clean window, every interval of the next window is checked against the published period, rounded to whole samples. A restart happens on a mismatch, on a timeout (no edge within the estimate plus the tolerance, or within 65,535 samples while there is no estimate), on a gap and on BIST. It sets MARKER_LOST and discards the window, and the edge that ended a mismatched interval begins the next window. At the end of a clean window of total length T samples, ``REV_PERIOD = (T << 8) >> m``, MARKER_LOST is cleared and every band's ``BASE_INC = (h * floor(2^40 / REV_PERIOD)) mod 2^32``. The base increment changes only then. The division and the products take about 60 core cycles after the edge that ends the window, so for revolution periods above 64 samples the new value is in place for the next marker edge, where the NCOs load it.
+The timer counts ADC samples and sees a marker edge where the synchronized marker bit of a sample is 1 and that of the sample before is 0. After a gap the sample before the first counts as 0, so a marker that is high at the first sample gives an edge there. A timing window is 2^m marker intervals. The window length m and the tolerance (REV_CONFIG) are taken when a window begins, and a window under way finishes with the values it started with. After a restart, the first complete interval becomes the provisional estimate, and each later interval of that window must lie within the tolerance of it. After a clean window, every interval of the next window is checked against the published period, rounded half up to whole samples. A restart happens on a mismatch, on a timeout (no edge within the estimate plus the tolerance, and in any case within 65,535 samples), on a gap and on BIST. It sets MARKER_LOST and discards the window. The edge that ended a mismatched interval, or that comes in the sample of a time-out, begins the next window. At the end of a clean window of total length T samples, ``REV_PERIOD = (T << 8) >> m``, MARKER_LOST is cleared and every band's ``BASE_INC = (h * floor(2^40 / REV_PERIOD)) mod 2^32``. The base increment changes only then. The division and the products take about 60 core cycles after the edge that ends the window, and they finish even when a gap begins meanwhile, so the BASE_INC values are always those of the window that set REV_PERIOD. For revolution periods above 64 samples the new value is in place for the next marker edge, where the NCOs load it.
 
 Units
 -----
@@ -132,7 +132,7 @@ The chip top ``kenema`` holds the pad ring and the core ``kenema_core`` (instanc
    * - ``tune_fitter``
      - ``u_tune_fitter``
      - Sideband centroids, tune and the NCO trim loop, with one shared sequential divider.
-     - under 1,000 cycles per band and fit
+     - under 1,250 cycles per band and fit
    * - ``revolution_timer``
      - ``u_revolution_timer``
      - Measures the marker period and sets every band's base increment.
@@ -159,7 +159,7 @@ Frame path
 
 A band's front end passes one complex sample to the FIR every 32 ADC samples, and the FIR writes one history sample every 128. The ADC delivers a sample every 1.15 core cycles on average (115 MHz against 100 MSPS), so a band gets a history sample every 147.2 cycles and needs a frame every HOP x 147.2 cycles, which is 18,841.6 cycles at the reset value of 128.
 
-The frame scheduler raises a request for a band every HOP history samples once 512 samples have been written since the band's last gap. It serves waiting bands round robin and gives the engine one frame at a time. A request that arrives while the previous request of its band still waits is counted in that band's OVERRUNS register, and the band gets one frame for both.
+The frame scheduler raises request n of a band (n = 0, 1, 2 and so on) when 512 + n x HOP history samples have been written since the band's last gap, so a frame that is served at once has FRAME_END = 512 + n x HOP. It serves waiting bands round robin and gives the engine one frame at a time. A request that arrives while the previous request of its band still waits is counted in that band's OVERRUNS register, and the band gets one frame for both.
 
 Frame cycles
 ~~~~~~~~~~~~
@@ -193,7 +193,7 @@ N_BANDS   engine busy at 3,417 cycles a frame    engine busy at 4,000 cycles a f
 4         73%                                    85%                                    6,329
 ========  =====================================  =====================================  ==========================
 
-The fitter needs under 1,000 cycles, so it fits in the idle time at every size. The longest wait, (N_BANDS - 1) x 4,000 cycles, is shorter than 18,841, so no overrun occurs at HOP = 128. For the workload run HOP is set no higher than 2 x 2,970 / 147.2, about 40, so that frames run back to back at two bands.
+With P moment passes of half width hw, a fit keeps the fitter busy for 2 P (2 hw + 20) + 20 cycles from its request, and for ki + kp + 2 more when the trim loop updates. That is 236 cycles at the reset values and 1,232 at the largest setting (hw = 31, P = 7, both shifts 31). A band's fit may wait behind one fit of every other band, so it ends within 4 x 1,232 = 4,928 cycles at four bands and fits in the idle time at every size. The longest wait, (N_BANDS - 1) x 4,000 cycles, is shorter than 18,841, so no overrun occurs at HOP = 128. For the workload run HOP is set no higher than 2 x 2,970 / 147.2, about 40, so that frames run back to back at two bands.
 
 The FIR delay line sees 36 accesses per output, so its port is 2 x 36 / 147.2 = 49% busy at two bands. It would be 73% busy at three bands and 98% at four, where the FIR would have to compute two outputs per pass.
 
@@ -216,7 +216,7 @@ host receive FIFO          a packet arriving during a response          The pack
                                                                         given in the interface note, section "Packets".
 =========================  ===========================================  ==========================================================================
 
-The load of a frame starts in the cycle in which the loader's first history read is granted, and the frame holds the 512 samples written before that cycle. The loader stays ahead of the writer from then on. A band writes one history sample per about 147 cycles on average, and two history writes are never closer than 32 cycles because the FIR spends at least 32 reads of its delay line on every output. The loader reads one word per cycle and loses one cycle for each write to its macro. The first write of the band after the load start replaces the oldest sample, which the loader read in the load's first cycle, and every later write lands on a word that the loader has already read.
+The load of a frame starts in the cycle in which the loader's first history read is granted, and the frame holds exactly the 512 samples written before that cycle. The loader stays ahead of the writer from then on. A band writes one history sample per about 147 cycles on average, and two history writes are never closer than 32 cycles because the FIR spends at least 32 reads of its delay line on every output. The loader reads one word per cycle and loses one cycle for each write to its macro. The first write of the band after the load start replaces the oldest sample, which the loader read in the load's first cycle, and every later write lands on a word that the loader has already read.
 
 The BIST controller leaves idle cycles around each BIST_EN edge, so that no functional write is still in flight when a macro changes over to its BIST port.
 
@@ -299,7 +299,7 @@ Hold uncertainty is 50 ps on every clock. The three functional clocks are mutual
 - the ``rev_marker`` synchronizer, after which the marker travels with its sample through the ADC FIFO
 - the reset synchronizers, of which two also bring a reset into ``core_clk``: ``host_rst_n`` to clear the packet parser and the response streamer, and ``adc_rst_n`` to mark the gap and ADC_IN_RESET
 
-Every flop has an asynchronous active-low reset from its own domain's pin (``rst_n``, ``adc_rst_n``, ``host_rst_n``), asserted asynchronously and released through a two-flop synchronizer. Units that restart on a gap also have a synchronous clear. A FIFO is empty while either of its sides is in reset, and no port accepts a transfer while the logic behind it is in reset. While the synchronized ``host_rst_n`` is asserted in the core, the core does not read the receive FIFO. What a reset of one domain alone does at the pins and in the registers is given in the interface note, section "Clocks and resets".
+Every flop has an asynchronous active-low reset from its own domain's pin (``rst_n``, ``adc_rst_n``, ``host_rst_n``), asserted asynchronously and released through a two-flop synchronizer. The ``core_clk`` copies of ``adc_rst_n`` and ``host_rst_n`` are used as data and in clock gate enables, so they pass a two-flop synchronizer in both assertion and release. Units that restart on a gap also have a synchronous clear. A FIFO is empty while either of its sides is in reset, and no port accepts a transfer while the logic behind it is in reset. While the synchronized ``host_rst_n`` is asserted in the core, the core does not read the receive FIFO. What a reset of one domain alone does at the pins and in the registers is given in the interface note, section "Clocks and resets".
 
 In ``shift`` mode ``test_mode`` is 1 and:
 
