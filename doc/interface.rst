@@ -52,7 +52,7 @@ host_rst_n   Both link FIFOs are emptied, host_rx_ready and host_tx_valid are lo
              host_rx_ready.
 ===========  =====================================================================================
 
-While the host domain or the core domain is in reset, host_rx_ready and host_tx_valid are low. host_rx_ready stays low after both resets end until the first byte of the reset status packet has been presented on host_tx_data. A command whose first byte is offered in the first cycle that host_rx_ready is high is accepted. The cause has a bit for each reset since the last reset status packet that left the chip whole, but a host_rst_n that ends while rst_n is still low is covered by bit 0.
+While the host domain or the core domain is in reset, host_rx_ready and host_tx_valid are low. host_rx_ready stays low after both resets end until the first byte of the reset status packet has been presented on host_tx_data. A command whose first byte is offered in the first cycle that host_rx_ready is high is accepted. The cause has a bit for each reset since the last reset status packet that left the chip whole, but a host_rst_n that ends while rst_n is still low is covered by bit 0. A packet has left whole once its last byte has been on host_tx_data for a whole host_clk cycle. host_rst_n must stay low for at least two host_clk cycles, so that the core sees every link reset.
 
 Packets
 -------
@@ -126,7 +126,7 @@ Address  Name            Type  Fields                                           
 0x20+    band b block    ..    at 0x20 + 0x10 b, below
 =======  ==============  ====  ==================================================================  ==========
 
-WC registers are read-only and are cleared by any REG_WRITE to their address. An event in the cycle of the clearing write is counted after the clear. The counts in LINK_ERRORS, FRAMES, OVERRUNS, FRAME_CYCLES and FRAME_END stop at their maximum, and the fits-done count of FIT_STATUS wraps from 255 to 0. RUNNING is RUN and WINDOW_VALID, with the ADC domain out of reset and BIST idle. ADC_IN_RESET shows the ADC domain's reset at all times, two to three core_clk edges after adc_rst_n changes, and 0x82 is the reset value of STATUS with the ADC out of reset. DATAPATH_IDLE is 1 when no frame is requested, loading, transforming, accumulating or being fitted.
+WC registers are read-only and are cleared by any REG_WRITE to their address. An event in the cycle of the clearing write is counted after the clear. The counts in LINK_ERRORS, FRAMES, OVERRUNS, FRAME_CYCLES and FRAME_END stop at their maximum, and the fits-done count of FIT_STATUS wraps from 255 to 0. RUNNING is RUN and WINDOW_VALID, with the ADC domain out of reset and BIST idle. ADC_IN_RESET shows the ADC domain's reset at all times. It is set within three core_clk cycles after adc_rst_n falls and cleared within two adc_clk cycles and three core_clk cycles after it rises, and 0x82 is the reset value of STATUS with the ADC out of reset. DATAPATH_IDLE is 1 when no frame is requested, loading, transforming, accumulating or being fitted.
 
 Memory indices for BIST are: 0 to 3 the FFT banks, 4 the FIR line, 5 the window table, 6 to 5 + N_BANDS the accumulators, then the (N_BANDS + 1) / 2 histories (one at two bands). N_MEM is therefore 6 + N_BANDS + (N_BANDS + 1) / 2, which is nine at two bands.
 
@@ -157,14 +157,14 @@ Every RW register can be written while RUN is set. A new value applies as follow
 - POWER_SHIFT applies from the next power pass.
 - FIT_CONFIG and CENTRE_LOW apply from the next fit. A fit request that finds the passes at 0 waits, with DATAPATH_IDLE low, until they are set or a gap comes.
 - CENTRE_HIGH is taken when a fit turns to the upper sideband, so the moment is free for a fit under way.
-- LOOP_GAINS is taken at the end of a fit, so the moment is free for a fit under way. If the write lands during the trim update of that fit and sets a shift below the number of shift steps already made, the update adds 0 or -1 in place of the shifted error.
+- LOOP_GAINS is taken, with REV_PERIOD, when a fit starts its tune product, so the moment is free for a fit under way.
 - A new window length or tolerance (REV_CONFIG) applies from the next timing window.
-- HARMONIC applies from the next clean window, when the base increments are formed. A write that lands in the eight cycles in which its band's product is formed gives a BASE_INC for a harmonic that takes its high bits from the old value and its low bits from the new one.
+- HARMONIC is taken, for every band, when the base increments of a clean window start to be formed, so it applies from the next clean window.
 
 Gaps
 ----
 
-A gap restarts the band histories, the FIR line, the integrations, the fit counts and the revolution timer. The following are gaps: adc_rst_n asserted (for as long as it is low), RUNNING low (so every rising edge of RUNNING starts from empty state), and BIST running. After a gap a band raises no frame request until 512 history samples have been written since, which also covers the 32 samples of the FIR line. A gap sets FRAMES, FRAME_END, the fits-done count and TRIM to 0, and keeps REV_PERIOD, BASE_INC, TUNE, CENTROIDS, the FIT_STATUS bits, OVERRUNS and FRAME_CYCLES. A gap that begins while a band's power pass is under way lets that pass finish over all 512 bins, so the accumulator holds one whole integration.
+A gap restarts the band histories, the FIR line, the integrations, the fit counts and the revolution timer. The following are gaps: adc_rst_n asserted (for as long as it is low), RUNNING low (so every rising edge of RUNNING starts from empty state), and BIST running. After a gap a band raises no frame request until 512 history samples have been written since, which also covers the 32 samples of the FIR line. A gap sets FRAMES, FRAME_END, the fits-done count and TRIM to 0, and keeps REV_PERIOD, BASE_INC, TUNE, CENTROIDS, the FIT_STATUS bits, OVERRUNS and FRAME_CYCLES. A gap that begins while a band's power pass is under way lets that pass finish over all 512 bins, so the accumulator holds that frame whole. The frame counts toward no integration, so FRAMES and FRAME_END stay 0 and no fit is requested. DATAPATH_IDLE stays 0, and BIST waits, until the pass has ended.
 
 BIST
 ----

@@ -58,7 +58,7 @@ Index i lies in bank ``i[8] ^ i[7] ^ ... ^ i[0]`` of its buffer, at word ``i[8:1
 Power and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-For bin k with result (re, im), ``P = re^2 + im^2`` (unsigned) and ``value = sat32u((P << 2e) >> POWER_SHIFT)``. The first frame of an integration writes value to bin k of the band's accumulator. Every later frame writes ``sat32u(acc[k] + value)``. A frame of a frozen band writes nothing.
+For bin k with result (re, im), ``P = re^2 + im^2`` (unsigned) and ``value = sat32u((P << 2e) >> POWER_SHIFT)``. The first frame of an integration writes value to bin k of the band's accumulator. Every later frame writes ``sat32u(acc[k] + value)``. A frame of a frozen band writes nothing. A gap does not stop a power pass that has started: the pass writes all 512 bins, and its frame is not counted in the band's integration, so the first frame after the gap starts a new one.
 
 Fitter
 ~~~~~~
@@ -299,7 +299,7 @@ Hold uncertainty is 50 ps on every clock. The three functional clocks are mutual
 - the ``rev_marker`` synchronizer, after which the marker travels with its sample through the ADC FIFO
 - the reset synchronizers, of which two also bring a reset into ``core_clk``: ``host_rst_n`` to clear the packet parser and the response streamer, and ``adc_rst_n`` to mark the gap and ADC_IN_RESET
 
-Every flop has an asynchronous active-low reset from its own domain's pin (``rst_n``, ``adc_rst_n``, ``host_rst_n``), asserted asynchronously and released through a two-flop synchronizer. The ``core_clk`` copies of ``adc_rst_n`` and ``host_rst_n`` are used as data and in clock gate enables, so they pass a two-flop synchronizer in both assertion and release. Units that restart on a gap also have a synchronous clear. A FIFO is empty while either of its sides is in reset, and no port accepts a transfer while the logic behind it is in reset. While the synchronized ``host_rst_n`` is asserted in the core, the core does not read the receive FIFO. What a reset of one domain alone does at the pins and in the registers is given in the interface note, section "Clocks and resets".
+Every flop, except the data words of the three clock-crossing FIFOs, has an asynchronous active-low reset from its own domain's pin (``rst_n``, ``adc_rst_n``, ``host_rst_n``), asserted asynchronously and released through a two-flop synchronizer. The data words have no reset, so that a reset of the writing side never changes a word that the reader is taking. The ``core_clk`` copies of ``adc_rst_n`` and ``host_rst_n`` are used as data and in clock gate enables, so they pass a two-flop synchronizer that only the core reset clears, in both assertion and release. The copy of ``adc_rst_n`` is taken from the output of the ADC domain's own reset synchronizer, which holds it for at least one ``adc_clk`` period, so a pulse of any width is a gap. The core side of each link FIFO is reset by ``rst_n`` and emptied synchronously while the copy of ``host_rst_n`` is asserted. A toggle in ``host_clk``, cleared only by ``rst_n``, changes when the last byte of a reset status packet has been on ``host_tx_data`` for a whole cycle, and crosses into ``core_clk`` through a two-flop synchronizer to tell the packet engine that the packet has left the chip. Units that restart on a gap also have a synchronous clear. A FIFO is empty while either of its sides is in reset, and no port accepts a transfer while the logic behind it is in reset. While the synchronized ``host_rst_n`` is asserted in the core, the core does not read the receive FIFO. What a reset of one domain alone does at the pins and in the registers is given in the interface note, section "Clocks and resets".
 
 In ``shift`` mode ``test_mode`` is 1 and:
 
@@ -313,7 +313,7 @@ All flops are on four chains, balanced across the domains. No chain ends on the 
 Clock gates
 ~~~~~~~~~~~
 
-Each unit of the data path has its own clock gate in ``kenema_core``. A gate opens for every requester of the unit and its macros, and also for the one edge that applies a new clear, so a unit stops in its empty state. The packet engine, the register file, the BIST controller and the core sides of the FIFOs run on the ungated clock. GATES_OPEN holds every gate open, and ``test_mode`` forces them open through the test enable.
+Each unit of the data path has its own clock gate in ``kenema_core``. A gate opens for every requester of the unit and its macros, and also for the one edge that applies a new clear, so a unit stops in its empty state. A gate also stays open while its unit finishes work that outlasts the run: a power pass, a fit, or the base increments of the revolution timer. The packet engine, the register file, the BIST controller and the core sides of the FIFOs run on the ungated clock. GATES_OPEN holds every gate open, and ``test_mode`` forces them open through the test enable.
 
 =====================================  ====================================================================
 Gate                                   Open when
