@@ -1115,6 +1115,44 @@ module kenema_tb;
     end
   endtask
 
+  // LINK RESET AFTER A CORE RESET
+  // host_rst_n falls a few host cycles after rst_n rises, before the reset status packet has left.
+  // Both causes must reach the host, bit 0 no later than bit 1.
+  task automatic check_link_reset_after_core_reset();
+    logic [7:0] causes;
+    for (int delay = 2; delay <= 12; delay += 2) begin
+      align_host();
+      link.status_pending = 1'b1;
+      link.out.delete();
+      host_drive();
+      rst_n = 1'b0;
+      #200.0;
+      align_host();
+      rst_n = 1'b1;
+      link.reset_model();
+      repeat (delay) @(posedge host_clk);
+      #4.0;
+      link.status_pending = 1'b1;
+      host_rst_n = 1'b0;
+      repeat (3) @(posedge host_clk);
+      #4.0;
+      host_rst_n = 1'b1;
+
+      // reset status packets up to the one that reports the link reset
+      causes = 8'h00;
+      while (!causes[1]) begin
+        link.expect_packet(RSP_RESET_STATUS, 2, $sformatf("host_rst_n %0d host cycles after rst_n", delay));
+        if (link.code != RSP_RESET_STATUS || link.payload.size() != 2)
+          break;
+        causes = causes | link.payload[0];
+      end
+      if (!causes[0])
+        fail($sformatf("host_rst_n %0d host cycles after rst_n: no reset status packet carried cause bit 0", delay));
+      link.reg_check(ADDR_HOP, 32'd128, $sformatf("host_rst_n %0d host cycles after rst_n", delay));
+    end
+    link.expect_quiet(5.0, "after the link resets that followed rst_n");
+  endtask
+
   // RESET OF THE CORE
   task automatic test_reset_core();
     int old_abandoned;
@@ -1185,6 +1223,8 @@ module kenema_tb;
     wait_us(60.0);
     link.reg_check(ADDR_STATUS, MARKER_LOST | DATAPATH_IDLE, "stopped after rst_n");
     link.reg_check(ADDR_REV_PERIOD, 32'h0, "stopped after rst_n");
+
+    check_link_reset_after_core_reset();
   endtask
 
   // RESET OF THE HOST LINK
@@ -1422,6 +1462,50 @@ module kenema_tb;
     end
   endtask
 
+  // STATUS AT THE END OF BIST
+  // The end of BIST must show BIST_DONE only once it has cleared RUN and the window table. A wrong
+  // STATUS stands for one core cycle, so every repeat of BIST moves the reads across its end by
+  // one more host cycle, and the reads are kept three deep so that they come at the link's rate.
+  task automatic check_bist_end_status();
+    localparam int REPEATS = 10;
+    logic [31:0] status;
+    real start;
+    int pending;
+    bit done;
+    link.reg_write(ADDR_CONTROL, 32'h0);
+    for (int shift = 0; shift < REPEATS; shift++) begin
+      write_window_table();
+      align_host();
+      start = $realtime;
+      link.send_bist_start();
+      link.expect_packet(8'h85, 0, "BIST_START");
+      link.reg_write(ADDR_CONTROL, 32'h1);
+      #(start + 100000.0 + 20.0 * shift - $realtime);
+
+      // reads up to the first with BIST_DONE, and the ones already sent
+      pending = 0;
+      done = 1'b0;
+      while (!done || pending > 0) begin
+        while (!done && pending < 3) begin
+          link.send_reg_read(ADDR_STATUS);
+          pending++;
+        end
+        link.expect_reg_read(ADDR_STATUS, status);
+        pending--;
+        if (!done && (status & BIST_DONE) != 0) begin
+          done = 1'b1;
+          if ((status & (WINDOW_VALID | WINDOW_FILL | RUNNING)) != 0)
+            fail($sformatf("BIST repeat %0d: STATUS reads 0x%08h, BIST_DONE while WINDOW_VALID, the fill count or RUNNING are set",
+                           shift, status));
+        end
+        if ($realtime - start > 400000.0)
+          fatal("BIST did not end");
+      end
+      link.value[ADDR_CONTROL] = 32'h0;
+      link.reg_check(ADDR_CONTROL, 32'h0, "RUN after BIST");
+    end
+  endtask
+
   // MEMORY BIST
   task automatic test_bist();
     real start;
@@ -1474,6 +1558,8 @@ module kenema_tb;
         fail($sformatf("band %0d: first frame after BIST at FRAME_END %0d", b, frame_end));
       check_spectrum_zero(b, "first frame after BIST");
     end
+
+    check_bist_end_status();
   endtask
 
   // SPECTRUM READS DURING PASSES
@@ -1583,6 +1669,82 @@ module kenema_tb;
     end
   endtask
 
+  // TIMER SETTINGS IN A RUNNING WINDOW
+  // The window is shortened from 64 to 4 intervals soon after a clean window has closed, so the
+  // window in progress is already longer than the new one. A wrong period stands for only a few
+  // intervals before the timer loses it, so the reads follow one another without a pause.
+  task automatic check_window_shortened();
+    localparam int INTERVAL = 24;
+    localparam logic [31:0] PERIOD = 32'(INTERVAL) << 8;
+    logic [31:0] period;
+    logic [31:0] wrong;
+    real start;
+    link.reg_write(ADDR_REV_CONFIG, 32'h0806);
+    marker_period_a = INTERVAL;
+    marker_period_b = INTERVAL;
+    watch_marker(1'b1, PERIOD, 32'd290 << 8, 10.0, "marker period of 24 samples");
+    watch_marker(1'b0, PERIOD, 32'd290 << 8, 100.0, "lock on 64 intervals");
+    link.reg_check(ADDR_REV_PERIOD, PERIOD, "lock on 64 intervals");
+    wait_us(2.0);
+    link.reg_write(ADDR_REV_CONFIG, 32'h0802);
+
+    // 256 intervals and more after the write
+    start = $realtime;
+    wrong = 32'h0;
+    while ($realtime - start < 80000.0 && wrong == 32'h0) begin
+      link.send_reg_read(ADDR_REV_PERIOD);
+      link.send_reg_read(ADDR_REV_PERIOD);
+      for (int i = 0; i < 2; i++) begin
+        link.expect_reg_read(ADDR_REV_PERIOD, period);
+        if (period !== PERIOD && wrong == 32'h0)
+          wrong = period;
+      end
+    end
+    if (wrong != 32'h0)
+      fail($sformatf("window shortened from 64 to 4 intervals: REV_PERIOD reads 0x%06h, every clean window gives 0x%06h",
+                     wrong, PERIOD));
+    wait_us(5.0);
+    watch_marker(1'b0, PERIOD, PERIOD, 20.0, "lock on 4 intervals");
+    check_rev_period(PERIOD, "lock on 4 intervals");
+  endtask
+
+  // The ADC reset falls while the increments of a window that has just closed are formed. One
+  // interval in two is 60 samples longer, so a stale increment belongs to the other period. The
+  // window length is changed during a gap, where the timer holds no window.
+  task automatic check_increments_across_gap();
+    logic [31:0] period;
+    logic [31:0] increment;
+    align_host();
+    adc_rst_n = 1'b0;
+    link.reg_write(ADDR_REV_CONFIG, 32'hFF00);
+    marker_period_a = 200;
+    marker_period_b = 260;
+    wait_us(6.0);
+    @(negedge adc_clk);
+    #1.0;
+    adc_rst_n = 1'b1;
+    for (int delay = 20; delay <= 40; delay += 20) begin
+      watch_marker(1'b0, 32'd24 << 8, 32'd270 << 8, 20.0, "lock before the ADC reset");
+      wait_us(6.0);
+      @(posedge rev_marker);
+      wait_adc_edges(delay);
+      adc_rst_n = 1'b0;
+      wait_us(3.0);
+      link.reg_read(ADDR_REV_PERIOD, period);
+      if (period != 32'd200 << 8 && period != 32'd260 << 8)
+        fail($sformatf("ADC reset %0d samples after a marker: REV_PERIOD reads 0x%06h", delay, period));
+      for (int b = 0; b < N_BANDS; b++) begin
+        link.reg_read(band_address(b, BAND_BASE_INC), increment);
+        if (increment !== base_increment(int'(link.value[band_address(b, BAND_HARMONIC)]), period))
+          fail($sformatf("ADC reset %0d samples after a marker: band %0d BASE_INC 0x%08h is not that of REV_PERIOD 0x%06h (0x%08h)",
+                         delay, b, increment, period, base_increment(int'(link.value[band_address(b, BAND_HARMONIC)]), period)));
+      end
+      @(negedge adc_clk);
+      #1.0;
+      adc_rst_n = 1'b1;
+    end
+  endtask
+
   task automatic test_marker();
     localparam logic [31:0] PERIOD_MIXED = (32'd2404 << 8) >> 3;
     localparam logic [31:0] PERIOD_302 = 32'd302 << 8;
@@ -1638,6 +1800,9 @@ module kenema_tb;
     watch_marker(1'b1, PERIOD_302, PERIOD_302, 10.0, "period change");
     watch_marker(1'b0, PERIOD_290, PERIOD_302, 100.0, "lock after the period change");
     check_rev_period(PERIOD_290, "lock after the period change");
+
+    check_window_shortened();
+    check_increments_across_gap();
   endtask
 
   // DYNAMIC RANGE
@@ -2030,6 +2195,8 @@ module kenema_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     $readmemh("tb/vectors/window_hann.hex", window_table);
     watchdog_us = 3000.0;
+    if (test_name == "bist")
+      watchdog_us = 3500.0;
     fork
       begin
         wait_us(watchdog_us);
