@@ -51,7 +51,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: model-test function assertions assertions-case flow-ci prove-scan prove-scan-cases early
+ci: model-test function assertions assertions-case reset-entry reset-entry-case flow-ci prove-scan prove-scan-cases early
 
 # SIGN-OFF
 # The whole level from a clean checkout: the flow to a sealed and filled GDS, every check of the
@@ -63,7 +63,7 @@ ci: model-test function assertions assertions-case flow-ci prove-scan prove-scan
 # power breakdown of both databases with its bad inputs. That last make keeps going past a failed
 # check, so that every one of them runs and shows. Only one
 # make runs at a time, so no two write the same stage stamp.
-OWN_CHECKS := assertions assertions-case scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
+OWN_CHECKS := assertions assertions-case reset-entry reset-entry-case scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
 
 # RECORD=--record makes both sign-off runs write their figures to runs/signoff.csv, as a release
 # build does after a change that moves them; commit the file afterwards.

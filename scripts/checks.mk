@@ -5,7 +5,7 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 CHECKS_BUILD := build/checks
 BIST_VCD := $(CHECKS_BUILD)/bist/bist.vcd
 
-.PHONY: scan-shift bist-sim xprop sim-cases assertions assertions-case
+.PHONY: scan-shift bist-sim xprop sim-cases assertions assertions-case reset-entry reset-entry-case
 
 # RTL ASSERTIONS
 # Every bench run with Verilator's --assert, which the sign-off bench leaves off; the packet engine's
@@ -22,6 +22,19 @@ assertions-case:
 	! $(PYTHON) scripts/assertions.py --out $(CHECKS_BUILD)/assertions_case_pass --runs +test=workload \
 	  --patch tests/cases/pass_end_first_frame.patch > $(CHECKS_BUILD)/assertions_case_pass.log 2>&1
 	grep -q 'Assertion failed in .*u_power_accumulator' $(CHECKS_BUILD)/assertions_case_pass.log
+
+# RESET ENTRY
+# adc_rst_n and host_rst_n may reach core_clk logic only through a two-flop synchronizer. The bad
+# input takes the ADC reset pin as data.
+reset-entry:
+	$(PYTHON) scripts/reset_entry.py --out $(CHECKS_BUILD)/reset_entry
+
+reset-entry-case:
+	@mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) scripts/reset_entry.py --files tests/cases/reset_entry_data_use.sv rtl/sync_2ff.sv \
+	  --top reset_entry_data_use --out $(CHECKS_BUILD)/reset_entry_case > $(CHECKS_BUILD)/reset_entry_case.log 2>&1
+	grep -q '^adc_rst_n: data input outside a two-flop synchronizer of adc_in_reset' $(CHECKS_BUILD)/reset_entry_case.log
+	grep -q '^host_rst_n: 1 loads accepted, 0 offending' $(CHECKS_BUILD)/reset_entry_case.log
 
 scan-shift: $(NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan_shift
