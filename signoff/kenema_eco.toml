@@ -148,16 +148,16 @@ from = [
 reason = "FIFO words are read in the other domain only while the synchronized write pointer shows them written"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "host_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asserted asynchronously only on the reset pins of the flops that it clears and released through a two-flop synchronizer in every domain that it clears, and host_rst_n clears only host_clk flops"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["host_rst_n"]
 to = ["u_core.u_host_link.u_link_reset_sync.stage1"]
 reason = "host_rst_n reaches core_clk logic only through a two-flop synchronizer that the core reset clears, so the parser, the streamer, the core side of the link FIFOs and the spectrum read requests see a link reset on a core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously only on the reset pins of the flops that it clears and released through a two-flop synchronizer in every domain that it clears, and host_rst_n clears only host_clk flops"
 
 [[crossing]]
 scheme = "synchroniser"
