@@ -1349,6 +1349,42 @@ module kenema_tb;
     link.expect_quiet(5.0, "no reset status packet for adc_rst_n");
   endtask
 
+  // FRAME REQUEST SPACING
+  // Request n of a band after a gap is raised when 512 + n HOP history samples have been written.
+  // A band that is served at once counts frame n + 1 of its integration with a FRAME_END of at
+  // least that count.
+  task automatic check_request_spacing(int band, int frames, real limit_us, string what);
+    int end_before;
+    int end_after;
+    int counted;
+    int hop;
+    real start;
+    hop = int'(link.value[ADDR_HOP]) == 0 ? 512 : int'(link.value[ADDR_HOP]);
+    start = $realtime;
+    forever begin
+      link.send_reg_read(band_address(band, BAND_FRAME_END));
+      link.send_reg_read(band_address(band, BAND_FRAMES));
+      link.send_reg_read(band_address(band, BAND_FRAME_END));
+      link.read_field_response(band_address(band, BAND_FRAME_END), 0, 16, end_before);
+      link.read_field_response(band_address(band, BAND_FRAMES), 0, 16, counted);
+      link.read_field_response(band_address(band, BAND_FRAME_END), 0, 16, end_after);
+      if (end_before == end_after && counted > 0 && end_after < 512 + (counted - 1) * hop) begin
+        fail($sformatf("%s: band %0d frame %0d has FRAME_END %0d, but its request comes after 512 + %0d x HOP = %0d history samples",
+                       what, band, counted, end_after, counted - 1, 512 + (counted - 1) * hop));
+        return;
+      end
+      if (end_before == end_after && counted >= frames) begin
+        note($sformatf("%s: band %0d frame %0d at FRAME_END %0d", what, band, counted, end_after));
+        return;
+      end
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: band %0d counts %0d frames, waiting for %0d", what, band, counted, frames));
+        return;
+      end
+      wait_us(2.0);
+    end
+  endtask
+
   // STARTUP AND RESTART
   task automatic test_startup();
     int completed;
@@ -1420,6 +1456,7 @@ module kenema_tb;
         fail($sformatf("band %0d: first frame after the restart at FRAME_END %0d", b, frame_end));
       check_spectrum_zero(b, "first frame after the restart");
     end
+    check_request_spacing(0, 2, 250.0, "frame requests after the restart");
   endtask
 
   // MEMORY BIST
@@ -1877,6 +1914,66 @@ module kenema_tb;
     link.expect_quiet(10.0, "end of the packet test");
   endtask
 
+  // STOP DURING A POWER PASS
+  // Frames of band 0 end exactly HOP x 128 ADC periods apart, so the end of the next one is known
+  // from the last. CONTROL is cleared so that the write lands inside that frame's power pass, and
+  // the frozen accumulator must then hold one whole state in every bin: the last integration, or
+  // the new frame.
+  localparam int STOP_BEFORE_END_CYCLES = 200;
+  localparam int STOP_LEAD_CYCLES = 40;   // REG_WRITE latency, less the answer of the read that saw the change
+
+  logic [31:0] spectrum_kept [0:511];
+
+  task automatic check_stop_in_pass(int hop, string what);
+    int frame_end;
+    int last_end;
+    int changes;
+    int kept;
+    real change_time;
+    real target;
+    real start;
+    link.reg_write(ADDR_FIT_FRAMES, 32'd1);
+    link.reg_write(ADDR_POWER_SHIFT, 32'd14);
+    link.reg_write(ADDR_HOP, 32'(hop));
+
+    // time the end of a frame
+    link.read_field(band_address(0, BAND_FRAME_END), 0, 16, last_end);
+    changes = 0;
+    change_time = 0.0;
+    start = $realtime;
+    while (changes < 2) begin
+      link.read_field(band_address(0, BAND_FRAME_END), 0, 16, frame_end);
+      if (frame_end != last_end) begin
+        changes++;
+        last_end = frame_end;
+        change_time = $realtime;
+      end
+      if ($realtime - start > 400.0 * 1000.0)
+        fatal($sformatf("%s: band 0 FRAME_END stays %0d", what, frame_end));
+    end
+
+    // the last integration, then a stop late in the next pass
+    link.send_spectrum_read(0, 0, 512);
+    expect_spectrum(0, 0, 512);
+    for (int bin = 0; bin < 512; bin++)
+      spectrum_kept[bin] = spectrum[bin];
+    target = change_time + hop * 128 * 10.0 - (STOP_BEFORE_END_CYCLES + STOP_LEAD_CYCLES) * core_period;
+    if (target < $realtime)
+      fatal($sformatf("%s: the spectrum read ended after the planned stop", what));
+    #(target - $realtime);
+    link.reg_write(ADDR_CONTROL, 32'h0);
+    wait_core_cycles(2000);
+    link.send_spectrum_read(0, 0, 512);
+    expect_spectrum(0, 0, 512);
+    kept = 0;
+    for (int bin = 0; bin < 512; bin++)
+      kept += spectrum[bin] == spectrum_kept[bin];
+    note($sformatf("%s: %0d of 512 bins keep the integration at FRAME_END %0d", what, kept, last_end));
+    if (kept != 512 && kept > 8)
+      fail($sformatf("%s: band 0 holds %0d bins of the last integration and %0d of a later frame, not one consistent integration",
+                     what, kept, 512 - kept));
+  endtask
+
   // SCHEDULER OVERRUNS
   task automatic test_overrun();
     int overruns;
@@ -1928,6 +2025,146 @@ module kenema_tb;
       link.reg_write(band_address(b, BAND_OVERRUNS), 32'h0);
       link.reg_check(band_address(b, BAND_OVERRUNS), 32'h0, "cleared");
     end
+    check_stop_in_pass(64, "stop during a power pass");
+  endtask
+
+  // IDENTICAL BANDS
+  // With one harmonic for every band and the trim loop off, every band computes the same history,
+  // so frames with one FRAME_END must give the same power in every bin, whichever band they
+  // belong to. The window table is flat, because the Hann table weights s[0] by 1/65536 and the
+  // loader rounds it away.
+  localparam int SAME_BINS = 64;
+  localparam int SAME_READS = 8;
+
+  int          same_band [SAME_READS];
+  int          same_end [SAME_READS];
+  logic [31:0] same_power [SAME_READS][SAME_BINS];
+  int          same_count = 0;
+  int          same_pairs = 0;
+
+  // Reads the first bins of a band with FRAME_END before and after, and compares them with every
+  // earlier read of the same FRAME_END.
+  task automatic read_same_window(int band, string what);
+    int end_before;
+    int end_after;
+    link.send_reg_read(band_address(band, BAND_FRAME_END));
+    link.send_spectrum_read(band, 0, SAME_BINS);
+    link.send_reg_read(band_address(band, BAND_FRAME_END));
+    link.read_field_response(band_address(band, BAND_FRAME_END), 0, 16, end_before);
+    expect_spectrum(band, 0, SAME_BINS);
+    link.read_field_response(band_address(band, BAND_FRAME_END), 0, 16, end_after);
+    note($sformatf("%s: band %0d FRAME_END %0d/%0d", what, band, end_before, end_after));
+    if (end_before != end_after || same_count == SAME_READS)
+      return;
+    same_band[same_count] = band;
+    same_end[same_count] = end_after;
+    for (int bin = 0; bin < SAME_BINS; bin++)
+      same_power[same_count][bin] = spectrum[bin];
+    for (int i = 0; i < same_count; i++)
+      if (same_end[i] == end_after) begin
+        same_pairs++;
+        for (int bin = 0; bin < SAME_BINS; bin++)
+          if (same_power[i][bin] !== spectrum[bin]) begin
+            fail($sformatf("%s: FRAME_END %0d gives bin %0d 0x%08h in band %0d and 0x%08h in band %0d, so one frame does not hold the window that it names",
+                           what, end_after, bin, same_power[i][bin], same_band[i], spectrum[bin], band));
+            break;
+          end
+      end
+    same_count++;
+  endtask
+
+  // A fit multiplies delta by REV_PERIOD, so TUNE must be the product with the period before or
+  // the period after a window that closes meanwhile.
+  task automatic check_tune_product(int band, logic [31:0] period_before, string what);
+    logic [31:0] tune;
+    logic [31:0] centroids;
+    logic [31:0] period_after;
+    logic [15:0] delta;
+    logic [15:0] tune_before;
+    logic [15:0] tune_after;
+    link.reg_read(band_address(band, BAND_TUNE), tune);
+    link.reg_read(band_address(band, BAND_CENTROIDS), centroids);
+    link.reg_read(ADDR_REV_PERIOD, period_after);
+    delta = centroids[31:16] - centroids[15:0];
+    tune_before = 16'((longint'(delta) * longint'(period_before)) >> 16);
+    tune_after = 16'((longint'(delta) * longint'(period_after)) >> 16);
+    note($sformatf("%s: band %0d TUNE 0x%05h, delta %0d, REV_PERIOD 0x%06h then 0x%06h", what, band, tune, delta,
+                   period_before, period_after));
+    if (period_before == period_after)
+      fail($sformatf("%s: REV_PERIOD stayed 0x%06h", what, period_after));
+    if (!tune[16] || (tune[15:0] != tune_before && tune[15:0] != tune_after))
+      fail($sformatf("%s: band %0d TUNE 0x%05h for delta %0d, expected 0x1%04h with REV_PERIOD 0x%06h or 0x1%04h with 0x%06h",
+                     what, band, tune, delta, tune_before, period_before, tune_after, period_after));
+  endtask
+
+  // Both bands load the window of history sample 512 while the ADC clock pauses. The pause ends
+  // so that band 1 writes sample 513 in the cycle after its own load start, which follows band
+  // 0's load and transform. The clock then stops, and both bands load sample 513 as well. Later
+  // times are counted from the stop and follow the engine's load, transform and pass lengths.
+  // The marker phase leaves 147 samples since the last marker edge at the stop, so the edge let
+  // out during band 1's last fit closes a window of 150 samples against the published 300.
+  localparam int WRITE_PAUSE_PERIODS = 2359;
+  localparam int READ_START_CYCLES = 3700;     // band 1 pass of sample 512 over, band 0 pass of 513 not begun
+  localparam int MARKER_CYCLES = 9485;         // the edge reaches the timer in step 7 of the tune product
+  localparam int MARKER_PHASE = 169;
+
+  task automatic check_identical_bands();
+    logic [31:0] increment;
+    logic [31:0] period;
+    real stop_time;
+    link.reg_write(ADDR_LOOP_GAINS, 32'h0804);
+    for (int b = 0; b < N_BANDS; b++)
+      link.reg_write(band_address(b, BAND_HARMONIC), 32'd1);
+    link.reg_read(band_address(0, BAND_BASE_INC), increment);
+    for (int b = 1; b < N_BANDS; b++)
+      link.poll_register(band_address(b, BAND_BASE_INC), 32'hFFFF_FFFF, increment, 100.0, "one harmonic for every band");
+    link.reg_write(ADDR_CONTROL, 32'h0);
+    link.reg_write(ADDR_REV_CONFIG, 32'hFF00);
+    for (int i = 0; i < 256; i++)
+      window_table[i] = 16'hFFFF;
+    write_window_table();
+    link.reg_write(ADDR_HOP, 32'd1);
+    link.reg_write(ADDR_FIT_FRAMES, 32'd1);
+    link.reg_write(ADDR_POWER_SHIFT, 32'd16);
+    adc_rst_n = 1'b0;
+    link.reg_write(ADDR_CONTROL, 32'h1);
+    @(negedge adc_clk);
+    #1.0;
+    adc_rst_n = 1'b1;
+    marker_period_a = 300;
+    marker_period_b = 300;
+    marker_count = MARKER_PHASE;
+
+    // history sample 512 ends at edge 1025 + 511 x 128, sample 513 one group later
+    while (adc_edge_index < 1025 + 511 * 128 + 16)
+      @(posedge adc_clk);
+    pause_left = WRITE_PAUSE_PERIODS;
+    while (adc_edge_index < 1025 + 512 * 128 + 16)
+      @(posedge adc_clk);
+    adc_clock_on = 1'b0;
+    stop_time = $realtime;
+
+    // frames of sample 512 while band 0 has not yet replaced its own
+    #(stop_time + READ_START_CYCLES * core_period - $realtime);
+    read_same_window(1, "load start against a history write");
+    read_same_window(0, "load start against a history write");
+
+    // a window closes in band 1's fit of sample 513
+    link.reg_read(ADDR_REV_PERIOD, period);
+    #(stop_time + MARKER_CYCLES * core_period - $realtime);
+    marker_count = marker_period_a - 3;
+    adc_clock_on = 1'b1;
+    wait_adc_edges(8);
+    adc_clock_on = 1'b0;
+
+    // frames of sample 513
+    wait_idle("frames of sample 513");
+    read_same_window(0, "load start against a history write");
+    read_same_window(1, "load start against a history write");
+    if (same_pairs == 0)
+      fail("no two spectrum reads had one FRAME_END");
+    check_tune_product(1, period, "tune product across a closing window");
+    adc_clock_on = 1'b1;
   endtask
 
   // FITTER AND TRIM LOOP
@@ -2018,6 +2255,7 @@ module kenema_tb;
       link.reg_check(band_address(b, BAND_CENTROIDS), centroids[b], "fit without power");
       link.reg_check(band_address(b, BAND_TRIM), trim[b], "fit without power");
     end
+    check_identical_bands();
   endtask
 
   // MAIN
