@@ -1969,7 +1969,7 @@ module kenema_tb;
     for (int bin = 0; bin < 512; bin++)
       kept += spectrum[bin] == spectrum_kept[bin];
     note($sformatf("%s: %0d of 512 bins keep the integration at FRAME_END %0d", what, kept, last_end));
-    if (kept != 512 && kept > 8)
+    if (kept != 512 && kept > 8)     // a few bins of a new frame can equal the old ones by chance
       fail($sformatf("%s: band 0 holds %0d bins of the last integration and %0d of a later frame, not one consistent integration",
                      what, kept, 512 - kept));
   endtask
