@@ -136,6 +136,7 @@ module kenema_core
     .rev_marker    (rev_marker),
     .clk           (core_clk),          // ungated
     .rst_n_pin     (rst_n),             // raw pin
+    .core_rst_n    (core_rst_n),
     .test_mode     (test_mode),
     .sample_valid  (sample_valid),
     .sample_data   (sample_data),
@@ -148,8 +149,10 @@ module kenema_core
   logic       rx_valid;
   logic       rx_pop;
   logic [7:0] tx_byte;
+  logic       tx_status_end;
   logic       tx_push;
   logic       tx_full;
+  logic       status_delivered;
   logic       link_reset;
 
   host_link u_host_link (
@@ -157,6 +160,7 @@ module kenema_core
     .host_rst_n    (host_rst_n),        // raw pin
     .rst_n_pin     (rst_n),             // raw pin
     .test_mode     (test_mode),
+    .core_rst_n    (core_rst_n),
     .host_rx_data  (host_rx_data),
     .host_rx_valid (host_rx_valid),
     .host_rx_ready (host_rx_ready),
@@ -167,8 +171,10 @@ module kenema_core
     .rx_valid      (rx_valid),
     .rx_pop        (rx_pop),
     .tx_byte       (tx_byte),
+    .tx_status_end (tx_status_end),
     .tx_push       (tx_push),
     .tx_full       (tx_full),
+    .status_delivered (status_delivered),
     .link_reset    (link_reset)
   );
 
@@ -204,8 +210,10 @@ module kenema_core
     .rx_valid      (rx_valid),
     .rx_pop        (rx_pop),
     .tx_byte       (tx_byte),
+    .tx_status_end (tx_status_end),
     .tx_push       (tx_push),
     .tx_full       (tx_full),
+    .status_delivered (status_delivered),
     .link_reset    (link_reset),
     .reg_write     (reg_write),
     .reg_read      (reg_read),
@@ -309,12 +317,16 @@ module kenema_core
 
   // CLOCK GATES
   // A gated unit gets its clock while it runs and for the one edge that
-  // applies a new clear, so it stops in its empty state.
+  // applies a new clear, so it stops in its empty state. A unit with work that
+  // outlasts the run (a frame, a fit, the base increments) keeps its clock until
+  // that work ends.
   logic clear_edge;
   logic datapath_enable;
   logic memory_enable;
   logic frame_enable;
   logic fitter_enable;
+  logic timer_enable;
+  logic increment_busy;
   logic [N_BANDS-1:0] frontend_clk;
   logic increment_clk;
   logic fir_clk;
@@ -328,6 +340,7 @@ module kenema_core
   assign memory_enable = datapath_enable | bist_busy;
   assign frame_enable = memory_enable | ~datapath_idle | spec_active | win_we | fitter_busy | (|fit_req);
   assign fitter_enable = gates_open | clear_edge | fitter_busy | (|fit_req);
+  assign timer_enable = datapath_enable | increment_busy;
 
   for (genvar b = 0; b < N_BANDS; b++) begin : g_frontend_gate
     clock_gate u_gate (
@@ -375,7 +388,7 @@ module kenema_core
 
   clock_gate u_timer_gate (
     .clk         (core_clk),
-    .enable      (datapath_enable),
+    .enable      (timer_enable),
     .test_enable (test_mode),
     .gclk        (timer_clk)
   );
@@ -671,7 +684,8 @@ module kenema_core
     .harmonic      (harmonic),
     .rev_period    (rev_period),
     .base_inc      (base_inc),
-    .marker_lost   (marker_lost)
+    .marker_lost   (marker_lost),
+    .increment_busy (increment_busy)
   );
 
   // MEMORY BIST

@@ -12,7 +12,8 @@ module revolution_timer
   input  logic [N_BANDS-1:0][7:0]  harmonic,
   output logic [23:0]              rev_period,
   output logic [N_BANDS-1:0][31:0] base_inc,
-  output logic                     marker_lost
+  output logic                     marker_lost,
+  output logic                     increment_busy
 );
 
   typedef enum logic [1:0] {
@@ -38,6 +39,9 @@ module revolution_timer
   logic        too_short;
   logic        accepted;
   logic        publish;
+  logic        window_start;
+  logic [2:0]  window_log2;                // REV_CONFIG of the window under way
+  logic [7:0]  window_tolerance;
   logic [15:0] estimate;
   logic [7:0]  intervals;
   logic [7:0]  window_length;
@@ -58,6 +62,7 @@ module revolution_timer
   logic [1:0]  increment_band;
   logic [2:0]  harmonic_bit;
   logic [7:0]  harmonic_selected;
+  logic [N_BANDS-1:0][7:0] harmonic_taken;   // HARMONIC at the window's end
   logic [31:0] increment_sum;
   logic [31:0] increment_next;
 
@@ -76,6 +81,21 @@ module revolution_timer
     end
   end
 
+  // WINDOW SETTINGS
+  // A window keeps the length and tolerance that it started with. A shorter
+  // length taken in mid-window would let the interval count run past it.
+  assign window_start = sample_valid && marker_edge && (state == SEARCH || !accepted || window_full) && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_log2 <= '0;
+      window_tolerance <= '0;
+    end else if (window_start) begin
+      window_log2 <= rev_log2;
+      window_tolerance <= rev_tolerance;
+    end
+  end
+
   // INTERVAL CHECKS
   // An interval over 65,535 samples is a timeout even with an estimate, so
   // every accepted interval fits 16 bits and REV_PERIOD fits 24. The
@@ -84,16 +104,16 @@ module revolution_timer
   assign interval = {1'b0, elapsed} + 1'b1;
   assign difference = {1'b0, elapsed} - {1'b0, estimate};
   assign too_long = interval[16]
-                    || (state == TRACK && !difference[16] && (difference[15:8] != '0 || difference[7:0] >= rev_tolerance));
-  assign too_short = state == TRACK && difference[16] && (~difference[15:8] != '0 || ~difference[7:0] > rev_tolerance);
+                    || (state == TRACK && !difference[16] && (difference[15:8] != '0 || difference[7:0] >= window_tolerance));
+  assign too_short = state == TRACK && difference[16] && (~difference[15:8] != '0 || ~difference[7:0] > window_tolerance);
   assign accepted = marker_edge && state != SEARCH && !too_long && !too_short;
-  assign window_length = 8'd1 << rev_log2;
+  assign window_length = 8'd1 << window_log2;
   assign window_full = intervals + 1'b1 == window_length;
   assign publish = accepted && window_full && !clear;
 
   // PUBLISHED PERIOD
   assign count_next = window_count + 1'b1;
-  assign period_next = 24'({count_next, 8'd0} >> rev_log2);
+  assign period_next = 24'({count_next, 8'd0} >> window_log2);
   assign period_rounded = 16'((period_next + 24'd128) >> 8);
 
   // WINDOW SEQUENCE
@@ -151,8 +171,10 @@ module revolution_timer
   // BASE INCREMENTS
   // A period published while the increments are being formed waits in
   // increment_pending, and the sequence then runs again on the newest one. The
-  // sequence ignores clear because its period belongs to a window that ended cleanly.
+  // sequence ignores clear because its period belongs to a window that ended
+  // cleanly, and increment_busy holds the clock gate open until it ends.
   assign divider_start = increment_state == INC_IDLE && increment_pending;
+  assign increment_busy = increment_pending || increment_state != INC_IDLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,7 +204,7 @@ module revolution_timer
     .remainder (remainder_unused)
   );
 
-  assign harmonic_selected = harmonic[increment_band];
+  assign harmonic_selected = harmonic_taken[increment_band];
   assign increment_next = (increment_sum << 1) + (harmonic_selected[harmonic_bit] ? quotient : 32'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,6 +213,7 @@ module revolution_timer
       divisor <= '0;
       increment_band <= '0;
       harmonic_bit <= '0;
+      harmonic_taken <= '0;
       increment_sum <= '0;
       base_inc <= '0;
     end else begin
@@ -198,6 +221,7 @@ module revolution_timer
         INC_IDLE: begin
           if (increment_pending) begin
             divisor <= rev_period;
+            harmonic_taken <= harmonic;
             increment_state <= INC_DIVIDE;
           end
         end
