@@ -98,7 +98,7 @@ The fixed plan was reviewed once more in the same way, and the four cases below 
      - The host link reset cleared core logic asynchronously, and could do so while the core was writing live registers or the window table.
      - serious
      - ``host_rst_n`` reaches the core only through a two-flop synchronizer and clears the parser and the streamer synchronously. The core does not read the receive FIFO while it is asserted.
-     - ``+test=reset_host``
+     - ``+test=reset_host``, ``make reset-entry``, the sign-off crossing entries of ``host_rst_n``
    * - R2-4
      - Stopping and restarting a run let samples and frames from before the stop enter the new result.
      - moderate
@@ -246,3 +246,63 @@ Release 1.2 was reviewed after its sign-off. The findings and what closes each a
      - minor
      - The budget is derived again from the pad cell and its load (specification, section "Clock tree"): the board's ``sg13g2_buf_4`` takes 0.36 ns into the pad's 0.22 pF and the pad cell at least 0.13 ns, so no first trunk stage can meet 0.35 ns, and the budget is 0.50 ns.
      - level table of the clock check on the release build
+
+Review of the release 1.3 RTL
+-----------------------------
+
+The RTL of release 1.3 was run at its pins against the specification and the interface note after its sign-off, with legal inputs only. Each fault below was mended at its cause and has a step in the named bench run that fails on the release 1.3 RTL. Fault R5-9 cannot show in two-state simulation and has a structural check instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - A gap that began during a power pass stopped the pass, so the band's accumulator held some bins of the new frame and the rest of the previous integration.
+     - serious
+     - The pass runs over all 512 bins through the gap, the frame path's clock and the FFT banks' read enables stay on until it ends, and the frame counts toward no integration.
+     - ``+test=overrun``
+   * - R5-2
+     - A history write of the band in the load-start cycle or the cycle after it landed on the oldest word before the loader's first read, so the frame held the newest sample in place of the oldest and FRAME_END named another window.
+     - serious
+     - Until its first read is granted, the loader moves its oldest address with every write of the band and holds its request in a write's cycle; FRAME_END is taken from the count at that grant.
+     - ``+test=fit``
+   * - R5-3
+     - Lowering REV_CONFIG's window length in mid-window ran the window on until its 8-bit count wrapped, and published a multiple of the period as clean.
+     - serious
+     - The window length and the tolerance are taken at the edge that opens each window.
+     - ``+test=marker``
+   * - R5-4
+     - Every frame request after a band's first came one history sample early, because the 512th write was counted twice.
+     - moderate
+     - The first request waits one cycle for the count that the later requests use.
+     - ``+test=startup``
+   * - R5-5
+     - STATUS showed BIST_DONE for one cycle while the fill count, WINDOW_VALID and RUN that the end of BIST clears were still set.
+     - minor
+     - The clears and BIST_DONE take effect at the same edge.
+     - ``+test=bist``
+   * - R5-6
+     - A timing window that closed during the 16 steps of the tune product gave a TUNE made from two REV_PERIOD values. LOOP_GAINS during the trim update and HARMONIC during the base increment products were read the same way.
+     - moderate
+     - REV_PERIOD and LOOP_GAINS are taken once when the product starts, and HARMONIC when the base increment sequence starts.
+     - ``+test=fit``
+   * - R5-7
+     - A gap right after a window closed stopped the revolution timer's clock during its divide, so BASE_INC stayed stale and changed later without a window.
+     - moderate
+     - The timer's clock gate stays open while the base increment sequence runs.
+     - ``+test=marker``
+   * - R5-8
+     - A link reset right after a core reset dropped the reset status packet, and the next one carried only the link reset's cause bit.
+     - moderate
+     - Each cause bit is kept until a packet carrying it has been on the pins whole, which a toggle in ``host_clk`` reports to the core through a synchronizer.
+     - ``+test=reset_core``
+   * - R5-9
+     - ``adc_rst_n`` and ``host_rst_n`` reached core_clk data, clock gate enables and macro enables asynchronously, where a fall inside a latch's setup window can give a runt gated clock.
+     - serious
+     - Every core_clk use takes a copy through a two-flop synchronizer that only the core reset clears, and the crossing entries say so.
+     - ``make reset-entry`` and ``make reset-entry-case``; sign-off ``crossings``
