@@ -1227,6 +1227,31 @@ module kenema_tb;
     check_link_reset_after_core_reset();
   endtask
 
+  // RESET PINS IN SHIFT MODE
+  // With test_mode set the reset synchronizers are bypassed, so host_rst_n must clear the host
+  // side flops with no clock edge. The mode is held for only 0.2 ns, from a falling core_clk edge
+  // at which all three clocks are low, so the test clock muxes give no extra rising edge.
+  task automatic check_reset_in_shift_mode();
+    do
+      @(negedge core_clk);
+    while (host_clk || adc_clk);
+    if (host_rx_ready !== 1'b1)
+      fail("host_rx_ready is low before the reset in shift mode");
+    link.status_pending = 1'b1;
+    test_mode = 1'b1;
+    #0.1;
+    host_rst_n = 1'b0;
+    #0.1;
+    if (host_rx_ready !== 1'b0)
+      fail("host_rst_n in shift mode leaves host_rx_ready high");
+    test_mode = 1'b0;
+
+    #300.0;
+    host_rst_n = 1'b1;
+    link.expect_reset_status(8'h02, "host_rst_n in shift mode");
+    link.check_rw_registers("after host_rst_n in shift mode");
+  endtask
+
   // RESET OF THE HOST LINK
   task automatic test_reset_host();
     int old_abandoned;
@@ -1291,6 +1316,7 @@ module kenema_tb;
     link.check_rw_registers("after host_rst_n mid-traffic");
     link.reg_check(ADDR_STATUS, FULL_TABLE | RUNNING, "after host_rst_n", WINDOW_FILL | ADC_IN_RESET | RUNNING | MARKER_LOST | WINDOW_VALID);
     link.reg_check(ADDR_REV_PERIOD, period, "after host_rst_n");
+    check_reset_in_shift_mode();
   endtask
 
   // RESET OF THE ADC DOMAIN
@@ -2139,6 +2165,74 @@ module kenema_tb;
                      what, kept, 512 - kept));
   endtask
 
+  // RESTART DURING AN ADDING PASS
+  // With FIT_FRAMES 0 every frame after the first of an integration is added, so no bin of the
+  // band can fall. RUN is cleared inside the pass of the second frame after a restart and set
+  // again before the pass ends. The pass must still add its frame to every bin, and it must count
+  // toward no integration, so FRAMES and FRAME_END stay 0 until the histories refill.
+  localparam int RESTART_BEFORE_END_CYCLES = 400;
+  localparam real REFILL_US = 600.0;   // 512 history samples take 655 us
+
+  logic [31:0] spectrum_before [0:511];
+
+  task automatic check_restart_in_pass(int hop, string what);
+    int frame_end;
+    int grown;
+    int fallen;
+    logic [31:0] frames;
+    real change_time;
+    real target;
+    real start;
+    link.reg_write(ADDR_FIT_FRAMES, 32'd0);
+    link.reg_write(ADDR_POWER_SHIFT, 32'd14);
+    link.reg_write(ADDR_HOP, 32'(hop));
+    link.reg_write(ADDR_CONTROL, 32'h1);
+
+    // end of the first frame
+    wait_us(REFILL_US);
+    frame_end = 0;
+    start = $realtime;
+    while (frame_end == 0) begin
+      link.read_field(band_address(0, BAND_FRAME_END), 0, 16, frame_end);
+      if ($realtime - start > 300.0 * 1000.0)
+        fatal($sformatf("%s: no frame of band 0 after the restart", what));
+    end
+    change_time = $realtime;
+    link.send_spectrum_read(0, 0, 512);
+    expect_spectrum(0, 0, 512);
+    for (int bin = 0; bin < 512; bin++)
+      spectrum_before[bin] = spectrum[bin];
+
+    // stop and start again inside the next pass
+    target = change_time + hop * 128 * 10.0 - (RESTART_BEFORE_END_CYCLES + STOP_LEAD_CYCLES) * core_period;
+    if (target < $realtime)
+      fatal($sformatf("%s: the spectrum read ended after the planned stop", what));
+    #(target - $realtime);
+    link.send_reg_write(ADDR_CONTROL, 32'h0);
+    link.send_reg_write(ADDR_CONTROL, 32'h1);
+    link.expect_packet(8'h81, 0, "REG_WRITE CONTROL");
+    link.expect_packet(8'h81, 0, "REG_WRITE CONTROL");
+    wait_core_cycles(2000);
+
+    link.reg_read(band_address(0, BAND_FRAMES), frames);
+    link.read_field(band_address(0, BAND_FRAME_END), 0, 16, frame_end);
+    if (frames != 0 || frame_end != 0)
+      fail($sformatf("%s: band 0 reads FRAMES 0x%08h and FRAME_END %0d after a restart inside its pass", what, frames, frame_end));
+    link.send_spectrum_read(0, 0, 512);
+    expect_spectrum(0, 0, 512);
+    grown = 0;
+    fallen = 0;
+    for (int bin = 0; bin < 512; bin++) begin
+      grown += spectrum[bin] > spectrum_before[bin];
+      fallen += spectrum[bin] < spectrum_before[bin];
+    end
+    note($sformatf("%s: %0d of 512 bins grew and %0d fell", what, grown, fallen));
+    if (fallen != 0)
+      fail($sformatf("%s: %0d bins of band 0 fell, so the pass did not add its frame to every bin", what, fallen));
+    if (grown == 0)
+      fail($sformatf("%s: no bin of band 0 grew, so the stop met no pass", what));
+  endtask
+
   // SCHEDULER OVERRUNS
   task automatic test_overrun();
     int overruns;
@@ -2191,6 +2285,7 @@ module kenema_tb;
       link.reg_check(band_address(b, BAND_OVERRUNS), 32'h0, "cleared");
     end
     check_stop_in_pass(64, "stop during a power pass");
+  check_restart_in_pass(64, "restart during an adding pass");
   endtask
 
   // IDENTICAL BANDS
