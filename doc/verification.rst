@@ -214,51 +214,51 @@ Limits
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and 14 of them. The draw comes from the RTL's own text, so it stays the same while the RTL is frozen. The first ``make signoff`` (commit 78806df) caught 26 of 30 and 14 of 20 and left ten survivors. We traced each one to what it changes at the pins, against the specification and the interface note. Two are now caught by a run, seven change nothing that the pins can show, and one needs a run far longer than the bench allows.
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and 14 of them. The draw comes from the RTL's own text, so it moves only where the RTL changes. ``signoff run signoff/kenema.toml --only mutants -j 4`` on the RTL and bench of commit e955510 caught 26 of 30 and 15 of 20 and left nine survivors. We traced each one to what it changes at the pins, against the specification and the interface note. Three are caught by new steps of the bench, five change nothing that the pins can show, and one needs a run far longer than the bench allows.
 
 =======  ============================================  ============================================  ==========================
 Mutant   Place                                         Change                                        Outcome
 =======  ============================================  ============================================  ==========================
-7        ``mbist_controller``, ``read_delayed1``       stuck at 0, no BIST read is compared          equivalent, fault-free
+9        ``mbist_controller``, ``read_delayed1``       stuck at 0, no BIST read is compared          equivalent, fault-free
                                                                                                      memories
-15       ``window_loader``, ``ren`` of ``u_window``    stuck at 1                                    equivalent
-19       ``host_link``, first stage of                 stuck at 1, the link reset ends one           equivalent at the
-         ``u_link_reset_sync``                         ``core_clk`` edge early                       specified clocks
-31       ``power_accumulator``, bit 10 of the          stuck at 0                                    not reached
+26       ``host_link``, test-mode bypass of            ``host_rst_n`` does not reach the host side   caught by ``reset_host``
+         ``u_host_reset_sync``                         flops in shift mode
+31       ``window_loader``, ``hist_rd_req``            not held while a write of the band moves      equivalent
+                                                       the oldest sample
+32       ``power_accumulator``, bit 10 of the          stuck at 0                                    not reached
          selected frame count
+91       ``packet_engine``, ``words_left``             loaded in the decode of every command         equivalent
 92       ``revolution_timer``, ``divisor``             loaded in every idle cycle                    equivalent
-99       ``power_accumulator``, ``first_frame``        loaded in every cycle                         equivalent
-103      ``packet_engine``, ``rx_timeout``             no longer needs ``rx_state != RX_HUNT``       equivalent
-104      ``fir_decimator``, ``fir_valid``              no longer needs ``product_valid``             caught by ``dynamic``
-108      ``frame_scheduler``, ``back_cycles``          stops counting in the power pass              caught by ``workload``
-111      ``mbist_controller``, ``bist_read``           RUN case match inverted, no BIST read         equivalent, fault-free
-                                                                                                     memories
+99       ``power_accumulator``, ``first_frame``        loaded in every cycle                         caught by ``overrun``
+101      ``power_accumulator``, ``pass_in_gap``        cleared one cycle after the gap ends          caught by ``overrun``
+105      ``packet_engine``, ``rx_timeout``             no longer needs ``rx_state != RX_HUNT``       equivalent
 =======  ============================================  ============================================  ==========================
 
-With the two new checks, ``signoff run signoff/kenema.toml --only mutants -j 4`` on the RTL of commit b71fc19 drew the same 50 mutants and caught 26 of 30 and 16 of 20. It took 353 s.
+With the two new steps, the same command on commit 5e46959 drew the same 50 mutants and caught 27 of 30 and 17 of 20. It took 692 s.
 
 Better tests
 ~~~~~~~~~~~~
 
-- ``workload`` also fails when the longest frame is shorter than its three phases, 512 + 2,368 + 512 = 3,392 cycles (the specification, section "Frame cycles"). Mutant 108 reports 2,895 cycles and the RTL 3,417.
-- ``dynamic`` feeds the tone stream with pauses of ``adc_clk``. A stopped clock is not a gap (the interface note, section "Gaps"), so the spectra must still equal the model's. One pause comes before word 16 of every 128, and its length grows by 7 periods modulo 41, so each band's next FIR input arrives at every offset against the tap reads of the output before it. Mutant 104 takes the last tap as valid in every cycle in which a line write holds its read back, so band 1 gets extra history samples and ends at FRAME_END 584, which the model's table does not have. The pauses add about 100 us of simulated time to the run.
+- ``workload`` also fails when the longest frame is shorter than its three phases, 512 + 2,368 + 512 = 3,392 cycles (the specification, section "Frame cycles"). A ``back_cycles`` that stops counting in the power pass reports 2,895 cycles, and the RTL 3,417.
+- ``dynamic`` feeds the tone stream with pauses of ``adc_clk``. A stopped clock is not a gap (the interface note, section "Gaps"), so the spectra must still equal the model's. One pause comes before word 16 of every 128, and its length grows by 7 periods modulo 41, so each band's next FIR input arrives at every offset against the tap reads of the output before it. A ``fir_valid`` that takes the last tap as valid in every cycle in which a line write holds its read back gives band 1 extra history samples, and the band ends at FRAME_END 584, which the model's table does not have. The pauses add about 100 us of simulated time to the run.
+- ``reset_host`` ends with a ``host_rst_n`` in shift mode. There every reset synchronizer is bypassed, so the reset must clear ``host_rx_ready`` with no clock edge (the specification, section "Clocks, resets and modes"). The bench raises ``test_mode`` for 0.2 ns from a falling ``core_clk`` edge at which all three clocks are low, so the test clock muxes give no extra edge, and then finishes the reset as an ordinary link reset. Mutant 26 leaves ``host_rx_ready`` high.
+- ``overrun`` ends with a stop and restart inside an adding pass. With FIT_FRAMES 0 the second frame after a restart is added to the first, so no bin can fall. The bench reads all 512 bins of band 0 after the first frame, clears RUN about 400 cycles before the second frame's pass ends and sets it again with the next command. The pass must add its frame to every bin, and it counts toward no integration, so FRAMES and FRAME_END must read 0 2,000 cycles later (the interface note, section "Gaps"). At least one bin must grow, which shows that the stop met the pass. Mutant 99 takes ``first_frame`` from ``first_pending``, which the gap sets, so the bins after the stop hold the second frame alone, and 144 of them fall. Mutant 101 counts the pass once RUN is set again, and band 0 reads FRAMES 1 and FRAME_END 576. The step adds 0.84 ms of simulated time, most of it the refill of the histories, and about 1.2 s to the run.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
 No input sequence at the pins makes these mutants differ from the RTL, for the reasons below. The command's proof cuts the macros out and gives up after about a minute, so they stay survivors in its table.
 
-- 7 and 111 disable the BIST compare. Mutant 7 holds ``read_delayed1``, which gates every compare, at 0. Mutant 111 (reported at the line of ``if (quiet)``) asserts ``bist_read`` only outside RUN when ``quiet`` is low, but outside RUN the selects are 0 and ``wanted`` never is, so it issues no BIST read at all. Both change BIST_RESULT, BIST_FAIL_i and BIST_PASS only when a macro returns data that March C- did not write. The kit's functional models always return what was written, and no functional access reaches a macro during BIST, because BIST_START is refused while RUN is set, the controller waits for DATAPATH_IDLE, BIST is a gap and BIST_EN switches the functional ports off. In 111 the macros' output registers also keep their last functional read instead of the March residue, but every functional reader uses a macro's output only in the slot after its own read. The compare is shown instead by the planted fault of the sign-off configuration (a window table model with a stuck bit), which the ``bist`` run catches.
-- 15 changes the window table's ``ren`` only in a host write, where ``men`` is high and ``ren`` low, and the kit's model then also loads the written word into its output register. The weight that reaches the FFT engine with a point comes from the table read made in the cycle in which that point's history read was granted. A host write never falls between that read and its use, because WINDOW_WRITE is refused while RUN is set and the loader is held in clear while RUN is clear. BIST compares the table's output only after its own reads, and WINDOW_WRITE is refused during BIST.
-- 19 lets the packet engine leave the link reset after the first instead of the second ``core_clk`` edge after ``host_rst_n`` rises. The first byte of the reset status packet then enters the transmit FIFO at the third instead of the fourth edge, at most 4 x 8.696 = 34.8 ns after the release. The same release holds the FIFO's read side in reset until the second ``host_clk`` edge, so the read side first samples the write pointer at the third ``host_clk`` edge, more than 40 ns after the release. Both versions have written the byte by then, and the core writes the rest of the packet faster than ``host_clk`` reads it, so ``host_tx_valid`` and ``host_tx_data`` change in the same cycles. Nothing else uses the link reset. This holds while ``host_clk`` runs at no more than half the core clock, as specified.
+- 9 holds ``read_delayed1``, which gates every BIST compare, at 0. It changes BIST_RESULT, BIST_FAIL_i and BIST_PASS only when a macro returns data that March C- did not write. The kit's functional models always return what was written, and no functional access reaches a macro during BIST, because BIST_START is refused while RUN is set, the controller waits for DATAPATH_IDLE, BIST is a gap and BIST_EN switches the functional ports off. The compare is shown instead by the planted fault of the sign-off configuration (a window table model with a stuck bit), which the ``bist`` run catches.
+- 31 lets the loader issue its first read in the cycle in which a write of the band moves the oldest sample. That read returns the newest sample, the one just written over the oldest, as point 0. The oldest address still moves on, the point count does not, and the next cycle reads point 0 again from the right address, so the FFT bank's word 0 is written twice and keeps the right sample. The only other use of the extra point is the FFT engine's near-overflow flag. The newest sample is also point 511 of the same frame, and points 0 and 511 take the same window weight (table entry 0), so the flag is the same in both versions. FRAME_END is taken two cycles after the load start in both.
+- 91 loads ``words_left`` from the count field in the decode of every command instead of a SPECTRUM_READ alone. ``words_left`` is read only in TX_FETCH and TX_WORD, and a response reaches them only through the decode of a SPECTRUM_READ, which loads it in both versions.
 - 92 loads ``divisor`` in every idle cycle of the increment sequence. The divider reads ``divisor`` only while it counts, from the cycle after ``divider_start`` until ``done``. The start comes in INC_IDLE with ``increment_pending`` set, where both versions load ``rev_period``, and the sequence returns to INC_IDLE only after the divide and the products, so no extra load falls in a cycle that reads ``divisor``.
-- 99 loads ``first_frame`` in every cycle instead of at ``pass_start``. The value is used only between a pass's start and its ``pass_done``, by the port A read enable, the port B data and the frame count, and its inputs are constant in that span. ``pass_band`` changes only at ``fft_done``, and no transform runs during a pass. ``first_pending`` changes only at ``pass_done`` or on a clear, which also ends the pass. Both versions load the same value at ``pass_start``, so they agree wherever it is used.
-- 103 drops the RX_HUNT term of ``rx_timeout``. Every path into RX_HUNT clears ``rx_idle`` (a byte taken, a timeout, a link reset and ``rst_n``), and ``rx_idle`` counts only outside RX_HUNT. It is therefore 0 in RX_HUNT and never reaches 4,095 there, so the dropped term never decides the timeout.
+- 105 drops the RX_HUNT term of ``rx_timeout``. Every path into RX_HUNT clears ``rx_idle`` (a byte taken, a timeout, a link reset and ``rst_n``), and ``rx_idle`` counts only outside RX_HUNT. It is therefore 0 in RX_HUNT and never reaches 4,095 there, so the dropped term never decides the timeout.
 
 Not reached
 ~~~~~~~~~~~
 
-Mutant 31 shows only in an integration of more than 1,024 frames of one band, where FRAMES would read 1 after frame 1,025. At two bands with frames back to back every 2,970 cycles, each band gets a frame every 5,940 cycles, so 1,025 frames take 6.1 million cycles, 53 ms of simulated time. Every run must end within the bench's watchdog of 3 ms, and the twelve runs take about 6 s together on the RTL. Such a run would add about 26 s there and about 200 s to each of the eight gate-level repeats, at the 270 us/s of the last ``make signoff``, so we leave it out and the mutant stays a survivor. With 7, 15 and 19, it is one of the four survivors that the bar over all modules allows, so that bar has no margin left.
+Mutant 32 shows only in an integration of more than 1,024 frames of one band, where FRAMES would read 1 after frame 1,025. At two bands with frames back to back every 2,970 cycles, each band gets a frame every 5,940 cycles, so 1,025 frames take 6.1 million cycles, 53 ms of simulated time. Every run must end within the bench's watchdog of 3 ms, and the twelve runs take about 21 s together on the RTL. Such a run would add about 60 s there and about 200 s to each of the eight gate-level repeats, at the 270 us/s of the last ``make signoff``, so we leave it out and the mutant stays a survivor. With 9 and 31 it leaves three survivors over all modules, one fewer than the bar allows.
 
 Own checks on the final netlist and layout
 ------------------------------------------
