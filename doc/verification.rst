@@ -147,7 +147,7 @@ Spectra are checked against the model's entry for the band's FRAME_END. The benc
 Runs
 ~~~~
 
-Twelve runs take about 6 s together on the RTL at the nominal core period. The design review findings that each run covers are named in the last column. DR-1 is covered by the bank-conflict assertion in the RTL and the frame length of the workload run.
+Twelve runs take about 21 s together on the RTL at the nominal core period. The design review findings that each run covers are named in the last column. DR-1 is covered by the bank-conflict assertion in the RTL and the frame length of the workload run.
 
 =================  ================================================================================  ==========
 Run                What it checks                                                                    Finding
@@ -156,35 +156,42 @@ Run                What it checks                                               
                    of every band against the model after the stream. Prints ``FIGURE frame_cycles``
                    (FRAME_CYCLES[15:0]) and fails above 4,000 cycles. Prints ``FIGURE
                    virus_start_ns`` and ``FIGURE virus_end_ns`` around the back-to-back frames.
-``reset_core``     ``rst_n`` alone in the middle of a command (its tail is sent after the release     DR-2
+``reset_core``     ``rst_n`` alone in the middle of a command (its tail is sent after the release     DR-2, R5-8
                    and must be ignored), of a response and of a burst of 16 commands. Reset status
                    cause 0x01, then the answer to a command offered throughout the reset, every
-                   register at its reset value, no stale answer.
+                   register at its reset value, no stale answer. A ``host_rst_n`` 2 to 12 host
+                   cycles after the release of ``rst_n`` still gives a status packet with cause bit
+                   0.
 ``reset_host``     ``host_rst_n`` alone at the same three points. Cause 0x02, a new command right     DR-2
                    after the release is not completed by the old one, registers, RUN, the window
-                   table, the marker lock and the error counts are kept.
+                   table, the marker lock and the error counts are kept. A ``host_rst_n`` in shift
+                   mode clears host_rx_ready at once.
 ``reset_adc``      ``adc_rst_n`` alone during a spectrum response and a command. Both complete, no    DR-2, DR-5
                    status packet, ADC_IN_RESET and MARKER_LOST set, registers kept. The stream
                    restarts at word 0 after the release with two frames to an integration, and
                    each integration must equal the saturated sum of the model's two frames.
-``startup``        Fill count rules of the window table. RUN with 31 blocks for 70,000 samples       DR-3
+``startup``        Fill count rules of the window table. RUN with 31 blocks for 70,000 samples       DR-3, R5-4
                    gives no frame. WINDOW_WRITE during RUN is refused. After a stop no frame comes
                    for 20,000 samples, and after the restart on a silent input FRAMES is 0 at once,
                    no frame comes before the histories refill, and every bin of every band reads 0.
-``bist``           BIST_START refused during RUN and during BIST. A stop while frames run back to     DR-3
+                   After a restart the frame requests come at FRAME_END 512 + n HOP.
+``bist``           BIST_START refused during RUN and during BIST. A stop while frames run back to     DR-3, R5-5
                    back with BIST_START right behind it, then BIST_DONE and BIST_PASS, a pass bit
                    for every memory, RUN (written during BIST) and WINDOW_VALID cleared, and a
                    restart on a silent input with every bin 0. Prints ``FIGURE bist_start_ns`` and
-                   ``FIGURE bist_end_ns``.
+                   ``FIGURE bist_end_ns``. Over ten BIST runs, back-to-back STATUS reads across the
+                   end of BIST never show BIST_DONE with WINDOW_VALID, a fill count or RUNNING.
 ``spectrum_read``  Reads placed early in, in the middle of and late in a pass of their band, while   DR-4, DR-2
                    the fitter (7 passes of half width 31) reads the same accumulator, against the
                    model. At least one read must see FRAME_END move, which shows that it met a
                    pass. A ``host_rst_n`` during a read must end the freeze of that band.
-``marker``         The bench's marker at 300 and 301 samples gives REV_PERIOD, and BASE_INC for       DR-5
+``marker``         The bench's marker at 300 and 301 samples gives REV_PERIOD, and BASE_INC for       DR-5, R5-3, R5-7
                    harmonics with many bits set. A glitch, a missing pulse and an ``adc_rst_n``
                    inside a timing window set MARKER_LOST, which clears again, and REV_PERIOD never
                    reads anything but the clean value. A change to 302 samples is followed without
-                   MARKER_LOST, and a change to 290 samples is acquired again.
+                   MARKER_LOST, and a change to 290 samples is acquired again. A window length
+                   lowered in mid-window leaves REV_PERIOD at the clean value, and an ``adc_rst_n``
+                   20 or 40 samples after a window's last edge leaves BASE_INC that of REV_PERIOD.
 ``dynamic``        The sideband stream (-40 dBFS noise with sidebands) and the full-scale tone give   DR-6
                    the model's spectra in every band with no saturated bin, and the model's
                    REV_PERIOD and BASE_INC. The last TUNE and CENTROIDS of the sideband stream
@@ -195,12 +202,18 @@ Run                What it checks                                               
                    addresses, unlisted bits, escapes in both directions, spectrum reads of changing
                    length, a command during a long response, a burst of 40 commands, the busy
                    refusals, and LINK_ERRORS counts, saturation and clearing.
-``overrun``        No overrun at HOP 128. At HOP 8 every band counts overruns, and frames plus        none
-                   overruns match the number of requests within 3. A write clears OVERRUNS.
-``fit``            The sideband stream with the trim loop on. The first fit of every band equals     DR-3
+``overrun``        No overrun at HOP 128. At HOP 8 every band counts overruns, and frames plus        R5-1
+                   overruns match the number of requests within 3. A write clears OVERRUNS. A stop
+                   landing in a power pass leaves every bin of band 0 in one whole state, and a
+                   stop and restart inside an adding pass leave every bin grown and FRAMES and
+                   FRAME_END at 0.
+``fit``            The sideband stream with the trim loop on. The first fit of every band equals     DR-3, R5-2, R5-6
                    the model's, and its TUNE lies within the stated tolerance. The first TRIM
                    follows the loop formula. With POWER_SHIFT 63 every window has no power, and
-                   TUNE, CENTROIDS and TRIM keep their values while the marker lock holds.
+                   TUNE, CENTROIDS and TRIM keep their values while the marker lock holds. With a
+                   flat window and one harmonic, two bands give equal spectra for an equal
+                   FRAME_END while a load start meets a history write, and a window closing during
+                   the tune product gives TUNE from one REV_PERIOD.
 =================  ================================================================================  ==========
 
 Limits
