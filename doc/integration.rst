@@ -92,7 +92,7 @@ Clock          Source                Frequency            Notes
 ``host_clk``   host                  50 MHz               link inputs and outputs on the rising edge
 =============  ====================  ===================  =======================================
 
-The three clocks are mutually asynchronous, and no phase relation between them is needed. Each reset pin (``rst_n``, ``adc_rst_n``, ``host_rst_n``) is asserted asynchronously and released through two flops of its own domain's clock, so a domain leaves reset on the second rising edge of its clock after the pin rises. What each reset alone does is given in the interface note, section "Clocks and resets". At power-up we recommend:
+The three clocks are mutually asynchronous, and no phase relation between them is needed. Each reset pin (``rst_n``, ``adc_rst_n``, ``host_rst_n``) is asserted asynchronously and released through two flops of its own domain's clock, so a domain leaves reset on the second rising edge of its clock after the pin rises. The core clock sees ``adc_rst_n`` and ``host_rst_n`` only through two-flop synchronizers, so a ``host_rst_n`` pulse must last at least two ``host_clk`` cycles, and ``adc_rst_n`` reaches ADC_IN_RESET within three ``core_clk`` cycles. What each reset alone does is given in the interface note, section "Clocks and resets". At power-up we recommend:
 
 - Hold all three resets low until both supplies and all three clocks are stable.
 - Release them in any order. Once ``rst_n`` and ``host_rst_n`` are both high, the chip sends a reset status packet and only then raises ``host_rx_ready``.
