@@ -580,7 +580,7 @@ Sizing
 
 N_BANDS is set at the first synthesis to the value whose logic lies nearest 32,000 cells. The cells that the flow adds (clock tree, repair and hold delay cells) do not count toward that figure, but they do count toward the 53% utilization.
 
-With the mapping chosen per unit (see "Mapping in the flow") the two bands take 51,189 logic cells, against 51,898 with the delay-first mapping in every unit, and the synthesized netlist holds 54,551 cells against 55,325. The outline stays the one fixed at RTL freeze.
+With the mapping chosen per unit (see "Mapping in the flow") the two bands take 51,571 logic cells, and the synthesized netlist holds 54,889 cells against 55,325 at release 1.2. The outline stays the one fixed at RTL freeze.
 
 Estimates
 ~~~~~~~~~
@@ -634,7 +634,7 @@ total                                           39,371   5,520  619,780     49,0
 
 Three bands take 49,058 cells and 760,805 um2. Each band adds 9,687 cells. About 7,500 of them are in the front ends, and most of the rest in the FIR, the history writer, the power accumulator, the fitter and the register file. Four bands would come to about 58,700 cells, which is an extrapolation from that step and was not synthesized. Two bands lie nearest 32,000, so N_BANDS is 2.
 
-The statement of work expects about 32,000 cells and eleven SRAMs, both figures of the three-band plan. The built design departs from both: it has 54,551 synthesized cells at two bands (see "Mapping in the flow"), and nine memories, because the sizing rule chose two bands and one history macro holds both of them.
+The statement of work expects about 32,000 cells and eleven SRAMs, both figures of the three-band plan. The built design departs from both: it has 54,889 synthesized cells at two bands (see "Mapping in the flow"), and nine memories, because the sizing rule chose two bands and one history macro holds both of them.
 
 The front end is the main gap between the estimate and the result (7,434 cells a band against 4,500), while the average cell is smaller than planned (15.7 um2 without scan against 22 um2).
 
@@ -661,28 +661,28 @@ Unit                                   Area-first slack     Mapping   Logic cell
                                        at placement (ns)              delay-first in every  by unit
                                                                       unit
 =====================================  ===================  ========  ====================  ===========
-``tune_fitter``                        -5.217               delay     3,579                 3,579
-``fft_engine``                         -2.110               delay     9,515                 9,515
-``power_accumulator``                  -1.555               delay     4,360                 4,360
-``band_frontend``, band 1              -0.929               delay     9,565                 9,565
-``band_frontend``, band 0              -0.790               delay     9,521                 9,521
-``packet_engine``                      -0.641               delay     1,934                 1,934
-``register_file``                      -0.641               delay     1,890                 1,890
-``kenema_core``, own logic             -0.625               delay     540                   540
+``tune_fitter``                        -5.217               delay     3,579                 3,669
+``fft_engine``                         -2.110               delay     9,515                 9,413
+``power_accumulator``                  -1.555               delay     4,360                 4,143
+``band_frontend``, band 1              -0.929               delay     9,565                 9,831
+``band_frontend``, band 0              -0.790               delay     9,521                 9,770
+``packet_engine``                      -0.641               delay     1,934                 1,955
+``register_file``                      -0.641               delay     1,890                 1,859
+``kenema_core``, own logic             -0.625               delay     540                   544
 ``fir_decimator``                      -0.528               delay     4,257                 4,257
-``revolution_timer``                   -0.254               delay     2,324                 2,324
-``host_link``                          +0.352               delay     918                   918
-``mbist_controller``                   +1.062               area      1,152                 1,074
+``revolution_timer``                   -0.254               delay     2,324                 2,317
+``host_link``                          +0.352               delay     918                   1,000
+``mbist_controller``                   +1.062               area      1,152                 1,077
 ``history_writer``                     +2.047               area      493                   376
-``window_loader``                      +2.047               area      456                   394
-``adc_capture``                        +2.579               area      783                   441
-``frame_scheduler``                    +3.538               area      595                   488
+``window_loader``                      +2.047               area      456                   433
+``adc_capture``                        +2.579               area      783                   451
+``frame_scheduler``                    +3.538               area      595                   463
 reset synchronizer                     +2.691               area      6                     3
 clock gates and clock muxes            no path              area      10                    10
-total                                                                 51,898                51,189
+total                                                                 51,898                51,571
 =====================================  ===================  ========  ====================  ===========
 
-Counted as the sign-off command's ``synth_cells`` (every instance of the synthesized netlist but the nine macros and the 22 supply pads, ABC's buffers, ties and signal pads included), the netlist holds 54,551 cells, against 55,325 at release 1.2. With every unit area-first it would hold 41,120, but placed timing would then miss by 5.22 ns.
+The slacks and the delay-first column were measured on the RTL of release 1.3, and the last column is the synthesis of the present RTL (commit fbf70d0). Counted as the sign-off command's ``synth_cells`` (every instance of the synthesized netlist but the nine macros and the 22 supply pads, ABC's buffers, ties and signal pads included), the netlist holds 54,889 cells, against 55,325 at release 1.2. With every unit area-first it would hold 41,120, but placed timing would then miss by 5.22 ns.
 
 Timing budgets
 --------------

@@ -377,4 +377,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 54,551 synthesized (2 bands)
      - 874,477
 
+   * - :doc:`28_functional_repairs`
+     - fbf70d0 (flow), ae6d5fa (sign-off), ``make signoff RECORD=--record`` from a clean checkout, level only
+     - GDS; sign-off 24 checks passed and the rest still running at the record; own checks 14 of 16 (clock skew 0.617 ns over 0.6 ns; IR map read an emptied folder)
+     - +0.544 / 0 (route ECO stage)
+     - sign-off slack passed
+     - +0.050 (route ECO stage)
+     - 0
+     - 0
+     - 54,889 synthesized (2 bands)
+     - 
+
 The bench runs are recorded in :doc:`bench`.
