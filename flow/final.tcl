@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/session.tcl
-open_stage $build/5_7_route_eco.odb
+open_stage $build/5_8_clock_eco.odb
 
 # CHECKS
 check_placement -verbose

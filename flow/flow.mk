@@ -38,7 +38,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/timing_func.txt $(FLOW_BUIL
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/5_2_detail_route.odb
-fix: $(FLOW_BUILD)/5_7_route_eco.odb
+fix: $(FLOW_BUILD)/5_8_clock_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 
 flow-ci: place flow-check flow-check-cases
@@ -202,7 +202,19 @@ $(FLOW_BUILD)/5_7_route_eco.odb: $(FLOW_BUILD)/stamps/route_eco
 	grep -q '^route eco: WNS .* after routing' $(FLOW_BUILD)/logs/5_7_route_eco.log || { rm -f $@; false; }
 	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_7_route_eco.log; then rm -f $@; false; fi
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_7_route_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
+# A clock region that the balance stages left latest of the die loses some of them, on the
+# extracted wires of the route ECO stage, and only the nets that change are routed again.
+$(FLOW_BUILD)/stamps/clock_eco: $(FLOW_BUILD)/5_7_route_eco.odb $(FLOW_DIR)/clock_eco.tcl $(FLOW_DIR)/markers.tcl \
+  $(FLOW_TCL) constraints/func.sdc FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/5_8_clock_eco.odb: $(FLOW_BUILD)/stamps/clock_eco
+	CLOCK_ECO_INPUT=$(FLOW_BUILD)/5_7_route_eco.odb CLOCK_ECO_SPEF=$(FLOW_BUILD)/route_eco.spef CLOCK_ECO_OUTPUT=$@ \
+	  $(ROUTE_OPENROAD) -log $(FLOW_BUILD)/logs/5_8_clock_eco.log $(FLOW_DIR)/clock_eco.tcl || { rm -f $@; false; }
+	grep -q '^clock eco: WNS .* after routing' $(FLOW_BUILD)/logs/5_8_clock_eco.log || { rm -f $@; false; }
+	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_8_clock_eco.log; then rm -f $@; false; fi
+
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_8_clock_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final
