@@ -99,9 +99,18 @@ foreach name [electrical_violators $build/reports/route_eco_electrical.txt] {
   # ECO's database: in the name maker without -buffer_name (signal 11), and in the detailed
   # placer's position check with it (signal 8), since this session has no placement grid yet. The
   # legalization below places the buffer.
+  # The drop ECO runs this stage again on a database that the level's run of it may have given
+  # buffers already; their names are skipped, since odb makes no instance or net of a name that is
+  # taken, and the first drop ECO on the clock ECO's level (commit 867d7be) stopped there (ODB-0440).
   set count [llength $electrical_nets]
+  while {[$block findInst route_eco_drive_$count] ne "NULL" || [$block findNet route_eco_drive_net_$count] ne "NULL"} {
+    incr count
+  }
   set buffer [odb::dbInst_create $block $electrical_master route_eco_drive_$count]
   set driven [odb::dbNet_create $block route_eco_drive_net_$count]
+  if {$buffer eq "NULL" || $driven eq "NULL"} {
+    stop "no buffer route_eco_drive_$count could be made for $name"
+  }
   $driver disconnect
   $driver connect $driven
   [$buffer findITerm A] connect $driven
