@@ -443,6 +443,8 @@ The detailed route is followed by the repair stages of ``make fix``, each on the
 - The fix route (``flow/fix_route.tcl``) has one session per mode, each in rounds on fresh global routes, and repairs slew, capacitance (40% margin) and fanout in every round. The shift session repairs hold with a 0.1 ns margin and gives each scan data input that hold repair leaves behind one delay cell per 0.15 ns of miss. The func session repairs setup to a 0.5 ns margin and hold with 0.08 ns, and its rounds go on until a fresh global route reads at least 0.2 ns of setup slack and no hold miss. It then routes the whole die again in detail, with antenna rounds and fill.
 - The route ECO stage (``flow/route_eco.tcl``) repairs the last func hold misses on the extracted wires of the fix route with a 0.05 ns margin at the fast corner, and gives a pin over its slew or capacitance limit a buffer after its driver. Only the nets of new and resized cells and the nets under the clock routing rule are routed again. The stage stops on a pin still over its limit, on a driver without whole parasitics and on any marker that its detailed route leaves.
 
+- The clock ECO stage (``flow/clock_eco.tcl``) reads the clock regions on the route ECO stage's extracted wires at the slow corner. A region whose latest sink is later than the die's earliest sink by more than 0.60 ns loses balance stages ahead of its root, nearest first, as long as each narrows the die's spread (see "Balance"). Only the changed nets and the nets under the clock routing rule are routed again, and the stage stops on any router marker.
+
 The fix route routes the die again whole, because routing only the changed nets after the fix stage left router violations beside the new cells that further rounds did not clear. The route ECO stage changes few enough cells to route only their nets.
 
 In each func round of the fix route and of the drop ECO, every driver of strength 1 or 2 on a path within 1.0 ns of failing whose net loads it with more than 40 fF is made stronger (``flow/route_margin.tcl``). Buffers and inverters become 4x cells and other gates their 2x cell, and a gate with no stronger cell, or one that is already 2x, gets a 4x buffer after it once its load passes 80 fF. The detailed route of a net that crosses a macro tier can come out far longer than the global route that repair reads, and at the slow corner a single-strength cell's delay grows by about 4.3 ns per pF of load, a 2x cell's by 2.2 and a 4x cell's by 1.1.
@@ -533,6 +535,8 @@ Balance
 ~~~~~~~
 
 The taps agree by construction, but the regions below them still differ in the wire from the tap to each root and in the size of each group. After the tree is built, the mean arrival of every region is measured with placement estimates, and a region that is early against the latest by one 0.13 ns buffer stage or more gets delay buffers ahead of its root. The global route stage and the clock balance stage on the extracted route repeat this with their parasitics.
+
+Balance stages only add delay, and placement estimates miss a long wire from a region's root to a macro far from it, so a region with balance stages ahead of it can come out latest of the die on the extracted route. The clock ECO stage takes such stages out again on the route ECO stage's extraction (run record "Clock ECO on the repaired level").
 
 ``adc_clk`` and ``host_clk`` have small local trees from their test clock muxes beside their pads, built by the tool's tree builder from ``sg13g2_buf_4`` and ``sg13g2_buf_8``. In ``shift`` mode the muxes take the core clock from a buffer of its own at the trunk end, and the shift repair stage delays that feed until the two trees' mean arrival matches the core tree's.
 

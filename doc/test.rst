@@ -12,19 +12,19 @@ The flow stitches the chains after global placement, by location, so each chain 
 
     openroad -python -no_splash -exit scripts/scan_description.py build/eco/eco.odb --out build/eco/scan_description.txt
 
-On the release ECO database (the fifth release build, flow at commit 9f14c91) it found 5,446 flops, in the same chains and with the same end flops as on the second and third release builds' and release 1.0's ECO databases; only the counts of hold buffers between flops differ:
+On the release 1.4 ECO database (commit 870647e) it found 5,523 flops:
 
 =====  ==============  ===============  =====  ==============================================================
 Chain  Input           Output           Flops  First flop (at scan_in) and last flop (at scan_out)
 =====  ==============  ===============  =====  ==============================================================
-0      ``scan_in[0]``  ``scan_out[0]``  1,361  ``u_core.u_host_link.u_rx_fifo.u_rd_gray_sync.stage1[2]$_DFF_PN0_``,
-                                               ``u_core.u_power_accumulator.a_data[52]$_DFF_PN0_``
-1      ``scan_in[1]``  ``scan_out[1]``  1,362  ``u_core.u_mbist_controller.captured_acc[55]$_DFF_PN0_``,
-                                               ``u_core.u_revolution_timer.base_inc[37]$_DFFE_PN0P_``
-2      ``scan_in[2]``  ``scan_out[2]``  1,361  ``u_core.u_revolution_timer.base_inc[36]$_DFFE_PN0P_``,
-                                               ``u_core.g_band[0].u_band_frontend.u_cic.integrator3[3]$_DFFE_PN0P_``
-3      ``scan_in[3]``  ``scan_out[3]``  1,362  ``u_core.g_band[0].u_band_frontend.u_cic.integrator3[37]$_DFFE_PN0P_``,
-                                               ``u_core.u_fir_decimator.accumulator_q[12]$_DFFE_PN0P_``
+0      ``scan_in[0]``  ``scan_out[0]``  1,380  ``u_core.u_host_link.u_rx_fifo.storage[3][0]$_DFFE_PP_``,
+                                               ``u_core.u_register_file.fit_half_width[4]$_DFFE_PN0P_``
+1      ``scan_in[1]``  ``scan_out[1]``  1,381  ``u_core.u_tune_fitter.integral[53]$_DFFE_PN0P_``,
+                                               ``u_core.u_register_file.rev_log2[1]$_DFFE_PN0P_``
+2      ``scan_in[2]``  ``scan_out[2]``  1,381  ``u_core.u_revolution_timer.increment_sum[20]$_DFFE_PN0P_``,
+                                               ``u_core.u_register_file.rev_tolerance[7]$_DFFE_PN0P_``
+3      ``scan_in[3]``  ``scan_out[3]``  1,381  ``u_core.u_revolution_timer.estimate[3]$_DFFE_PN0P_``,
+                                               ``u_core.u_register_file.fit_passes[2]$_DFFE_PN0P_``
 =====  ==============  ===============  =====  ==============================================================
 
 ``doc/scan_description.txt`` is that file. The chains are stitched by location after global placement, so their order and their end flops change with every placement.
@@ -46,14 +46,14 @@ Pin                            Level during test
 other inputs                   any constant level
 =============================  ==============================================================================
 
-With ``test_mode`` high, two test clock muxes drive the ``adc_clk`` and ``host_clk`` trees from ``core_clk``, every clock gate is held open and every reset synchronizer is bypassed, so all 5,446 flops shift on ``core_clk``. The resets must stay high while shifting, because a bypassed synchronizer passes the reset pin straight to the flops of its domain.
+With ``test_mode`` high, two test clock muxes drive the ``adc_clk`` and ``host_clk`` trees from ``core_clk``, every clock gate is held open and every reset synchronizer is bypassed, so all 5,523 flops shift on ``core_clk``. The resets must stay high while shifting, because a bypassed synchronizer passes the reset pin straight to the flops of its domain.
 
 1. Set ``test_mode`` and ``scan_en`` high with ``core_clk`` stopped low.
 2. Pulse the three resets low for two periods.
-3. Shift 1,362 cycles. Change ``scan_in`` within 20 ns after each rising edge and strobe ``scan_out`` in the last 20 ns before the next one.
+3. Shift 1,381 cycles. Change ``scan_in`` within 20 ns after each rising edge and strobe ``scan_out`` in the last 20 ns before the next one.
 4. Set ``scan_en`` low for one capture cycle, then high again. The next shift unloads the response while it loads the next pattern.
 
-In unload cycle *s* (counted from 0 after the capture edge), ``scan_out[c]`` shows the flop at position *L* - 1 - *s* of chain *c*, where *L* is the chain's length and position 0 is the flop at ``scan_in``. The description file lists every flop with its position, so a failing strobe names its flop directly. The two shorter chains need one padding bit each at the start of the load.
+In unload cycle *s* (counted from 0 after the capture edge), ``scan_out[c]`` shows the flop at position *L* - 1 - *s* of chain *c*, where *L* is the chain's length and position 0 is the flop at ``scan_in``. The description file lists every flop with its position, so a failing strobe names its flop directly. The shorter chain needs one padding bit at the start of the load.
 
 Timing at 20 MHz
 ~~~~~~~~~~~~~~~~
@@ -64,8 +64,8 @@ The shift constraints give every port 20 ns of input and output delay against th
 Step                                  Duration
 ====================================  =================================
 one shift                             50 ns
-load or unload (1,362 shifts)         68.1 us
-one pattern (load, capture)           68.15 us, overlapped with unload
+load or unload (1,381 shifts)         69.05 us
+one pattern (load, capture)           69.10 us, overlapped with unload
 ====================================  =================================
 
 The netlist simulation ``make scan-shift`` shifts a marked stream through all four chains of the final netlist at this period and checks that every chain delivers its first bit after exactly its length and no bit wrong.
