@@ -66,18 +66,18 @@ The core grid is fed only through the six ``VDD`` and six ``VSS`` pads, and each
 =====================================  ============  ===========  ===============  ==============================================
 Operation                              Power         ``VDD``      Average per pad  Run
 =====================================  ============  ===========  ===============  ==============================================
-power virus (workload window, every    69.9 mW       58.3 mA      9.7 mA           release 1.3 ECO database (4c1d60c),
+power virus (workload window, every    71.5 mW       59.6 mA      9.9 mA           release 1.4 ECO database (870647e),
 clock gate open)                                                                   sign-off
-power virus, level before the ECO      69.8 mW       58.1 mA      9.7 mA           release 1.3 level (4c1d60c), sign-off
-power virus, release 1.2               98.3 mW       81.9 mA      13.7 mA          release 1.2 ECO database (d3b2b72), sign-off
-memory BIST, FIR line, window and      43.7 mW       36.4 mA      6.1 mA           release 1.3 ECO database (4c1d60c),
+power virus, level before the ECO      71.3 mW       59.4 mA      9.9 mA           release 1.4 level (867d7be), sign-off
+power virus, release 1.3               69.9 mW       58.3 mA      9.7 mA           release 1.3 ECO database (4c1d60c), sign-off
+memory BIST, FIR line, window and      44.3 mW       36.9 mA      6.2 mA           release 1.4 ECO database (870647e),
 accumulators (worst window)                                                        ``make eco-bist-ir``
-memory BIST, FFT banks                 40.4 mW       33.7 mA      5.6 mA           same
-memory BIST, history                   36.5 mW       30.4 mA      5.1 mA           same
+memory BIST, FFT banks                 41.1 mW       34.2 mA      5.7 mA           same
+memory BIST, history                   37.2 mW       31.0 mA      5.2 mA           same
 normal operation (HOP = 128)           not measured                                bounded by the power virus
 =====================================  ============  ===========  ===============  ==============================================
 
-Of the virus power on the ECO database, 13.5 mW is in the clock network and 0.013 mW is leakage. The static drop of the virus window is 3.41 mV at worst on the release 1.3 ECO database (3.89 mV before it), under the specification's 19.2 mV.
+Of the virus power on the ECO database, 14.4 mW is in the clock network and 0.013 mW is leakage. The static drop of the virus window is 3.45 mV at worst on the release 1.4 ECO database (3.93 mV before it), under the specification's 19.2 mV.
 
 No run has measured the ``IOVDD`` current. As an estimate, the ten host-link outputs into 10 pF at 3.3 V, each changing at most once a ``host_clk`` cycle, draw at most 10 x 10 pF x 3.3 V x 25 MHz = 8.3 mA on average.
 
@@ -105,30 +105,30 @@ I/O timing at the pins
 The figures are at the pins, from the rising edge at the clock pin, and come from the pin timing of ``make handoff`` on each database. They include the extracted parasitics, the 5% derate, the clock uncertainty, the ``sg13g2_buf_4`` driving cell and the 10 pF load of the functional constraints. A setup or hold time is the time for which the chip needs an input stable before or after the edge, and a negative hold time means that the window closes before the edge. Each figure is the worst over the bus and the three corners, with the corner in parentheses.
 
 ======================================  ============  ====================  ====================  ====================
-Figure                                  Limit         Release 1.1 ECO       Release 1.2 ECO       Release 1.3 ECO
-                                                      database, 9f14c91     database, d3b2b72     database, 4c1d60c
+Figure                                  Limit         Release 1.2 ECO       Release 1.3 ECO       Release 1.4 ECO
+                                                      database, d3b2b72     database, 4c1d60c     database, 870647e
 ======================================  ============  ====================  ====================  ====================
-``adc_data`` setup before ``adc_clk``   6.0 ns        5.37 ns (slow)        5.37 ns (slow)        5.42 ns (slow)
-``adc_data`` hold after ``adc_clk``     1.0 ns        -1.11 ns (fast)       -1.11 ns (fast)       -1.14 ns (fast)
-host input setup before ``host_clk``    11.0 ns       7.84 ns (slow)        7.91 ns (slow)        7.46 ns (slow)
-host input hold after ``host_clk``      2.0 ns        -1.20 ns (fast)       -1.21 ns (fast)       -1.00 ns (fast)
-host output clock-to-out, maximum       12.0 ns       7.23 ns (slow)        7.27 ns (slow)        7.21 ns (slow)
-host output clock-to-out, minimum       0 ns          2.14 ns (fast)        2.15 ns (fast)        2.11 ns (fast)
+``adc_data`` setup before ``adc_clk``   6.0 ns        5.37 ns (slow)        5.42 ns (slow)        5.49 ns (slow)
+``adc_data`` hold after ``adc_clk``     1.0 ns        -1.11 ns (fast)       -1.14 ns (fast)       -1.10 ns (fast)
+host input setup before ``host_clk``    11.0 ns       7.91 ns (slow)        7.46 ns (slow)        7.68 ns (slow)
+host input hold after ``host_clk``      2.0 ns        -1.21 ns (fast)       -1.00 ns (fast)       -0.99 ns (fast)
+host output clock-to-out, maximum       12.0 ns       7.27 ns (slow)        7.21 ns (slow)        7.18 ns (slow)
+host output clock-to-out, minimum       0 ns          2.15 ns (fast)        2.11 ns (fast)        2.07 ns (fast)
 ======================================  ============  ====================  ====================  ====================
 
-The limits follow from the port budgets of the specification, section "Timing budgets". The ADC changes its data between 1.0 ns and 4.0 ns after an edge, which leaves 10.0 - 4.0 = 6.0 ns of setup, and the host changes its inputs between 2 ns and 9 ns after an edge. Every figure meets its limit in all three databases; release 1.0 (879f446, ADC setup 5.36 ns), the third release ECO database (3594a31, ADC setup 5.35 ns), the second release ECO database (01eed0b, ADC setup 4.54 ns), the first release ECO database (71b161e), the first routed database, the first ``make signoff`` and the ECO database of commit cccecbc are in the run records. On the release 1.3 ECO database (``make handoff`` in the build's checkout, commit 4c1d60c) the ADC setup margin is 0.58 ns at ``adc_data[2]`` and the hold margin 2.14 ns. The ADC input paths carry shift-mode hold delay cells, sized by the flow's shift-mode view, which is about 0.45 ns more pessimistic than sign-off's, so the setup margin moves with the route (0.42 ns on the first release 1.3 build's ECO database). The Liberty models of that run, each written in a session of its own corner, match the flat timing within 0.036 ns (slow), 0.024 ns (typical) and 0.018 ns (fast) on all 33 timed pins, and the slow model read against the fast corner's flat timing fails that check, as ``make handoff`` requires. The pad list equals ``doc/pad_list.txt``.
+The limits follow from the port budgets of the specification, section "Timing budgets". The ADC changes its data between 1.0 ns and 4.0 ns after an edge, which leaves 10.0 - 4.0 = 6.0 ns of setup, and the host changes its inputs between 2 ns and 9 ns after an edge. Every figure meets its limit in all three databases; release 1.1 (9f14c91, ADC setup 5.37 ns), release 1.0 (879f446, ADC setup 5.36 ns), the third release ECO database (3594a31, ADC setup 5.35 ns), the second release ECO database (01eed0b, ADC setup 4.54 ns), the first release ECO database (71b161e), the first routed database, the first ``make signoff`` and the ECO database of commit cccecbc are in the run records. On the release 1.4 ECO database (``make handoff`` in the build's checkout, commit 870647e) the ADC setup margin is 0.51 ns at ``adc_data[1]`` and the hold margin 2.10 ns. The ADC input paths carry shift-mode hold delay cells, sized by the flow's shift-mode view, which is about 0.45 ns more pessimistic than sign-off's, so the setup margin moves with the route (0.42 ns on the first release 1.3 build's ECO database, 0.58 ns on release 1.3). The Liberty models of that run, each written in a session of its own corner, match the flat timing within 0.030 ns (slow), 0.023 ns (typical) and 0.018 ns (fast) on all 33 timed pins, and the slow model read against the fast corner's flat timing fails that check, as ``make handoff`` requires. The pad list equals ``doc/pad_list.txt``.
 
 Scan and BIST access
 --------------------
 
-Scan needs ``test_mode`` high, ``core_clk`` at 20 MHz as the scan clock and the three resets held high. ``scan_en`` high shifts and low captures. The two test clock muxes then drive the ADC and host clock trees from ``core_clk``, so ``adc_clk`` and ``host_clk`` may be idle. The four chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,361, 1,362, 1,361 and 1,362 flops (``doc/scan_description.txt``, from the release ECO database). The shift constraints give the tester 20 ns of input and output delay at 50 ns. No test patterns are delivered yet.
+Scan needs ``test_mode`` high, ``core_clk`` at 20 MHz as the scan clock and the three resets held high. ``scan_en`` high shifts and low captures. The two test clock muxes then drive the ADC and host clock trees from ``core_clk``, so ``adc_clk`` and ``host_clk`` may be idle. The four chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,380, 1,381, 1,381 and 1,381 flops (``doc/scan_description.txt``, from the release ECO database). The shift constraints give the tester 20 ns of input and output delay at 50 ns. No test patterns are delivered yet.
 
 Memory BIST runs in normal mode over the host link. BIST_START runs March C- on all nine memories in three groups in about 13,000 core cycles, and STATUS, BIST_RESULT and BIST_FAIL_i give the result (interface note, section "BIST").
 
 Open items
 ----------
 
-- The release ECO database is signed off: setup, hold, slew, capacitance and fanout are met in both modes at every corner, and every figure of the I/O timing table meets its limit. Its core clock insertion and skew are 2.800 and 0.443 ns at the slow corner (``make eco-clocks``).
+- The release ECO database is signed off: setup, hold, slew, capacitance and fanout are met in both modes at every corner, and every figure of the I/O timing table meets its limit. Its core clock insertion and skew are 2.736 and 0.438 ns at the slow corner (``make eco-clocks``).
 - The views were built by ``make handoff`` in the build's checkout, from the release ECO database.
 - The timing models carry no derate. A board analysis that reads them should add the 5% derate or take its margins from the table above.
 - The core current in normal operation and the ``IOVDD`` current have not been measured.

@@ -41,12 +41,12 @@ A clean clone of commit fbf70d0 with no ``build/`` folder started ``make signoff
 - The run was slower than the release 1.3 build: detailed route ended at 04:33 (87 minutes in, against 64), and the fix route's func session took 05:23 to 07:00, with five antenna rounds. Other runs shared the machine until about 04:00.
 - Fix stage: func setup +0.28 ns and hold +0.08 ns on its extraction. Shift session: 289 cells, hold +0.071 ns on a fresh global route. Func session: 514 cells resized and 419 added, setup +0.243 ns and hold +0.087 ns on its global route.
 - Route ECO stage: one pin over a limit on the extracted wires (the FIR line macro's ``A_BIST_ADDR[1]``) got a buffer, 6 cells were added, 107 nets were routed again (95 under the clock routing rule), and 0 router markers were left. On its own extraction after routing: setup +0.544 ns, hold +0.050 ns.
-- ``signoff run signoff/kenema.toml -j 4 --record`` (``build/signoff/full``): at 08:25 UTC, 51 minutes in, 24 checks had passed and none had failed (design, size, structure, equiv, crossings, placement, coverage, antenna, grid, bench, parasitics, electrical, slack, corners, constrained, clocks, sdc, exceptions, routing, power, macros, ir), and DRC, LVS, gatesim, mutants, goals, faults and record were still running. The ir check's drop files read 3.94 mV worst on VSS (0.33%) and 3.10 mV on VDD. The clone lay outside the project's workplace, so the lock check had no specification lock beside it and read N/A; ``signoff run signoff/kenema.toml --only lock`` in the same clone, with the lock made reachable, passed 2 of 2 items.
+- ``signoff run signoff/kenema.toml -j 4 --record`` (``build/signoff/full``) ended at 08:43 UTC in ``SIGNOFF PASS kenema: 29 passed; not applicable: lock, frozen, rebuilt, levels, record``. Its figures: func setup +0.544 ns (slow), hold +0.050 ns (fast, both modes), shift setup +19.618 ns, virus power 71.31 mW at the typical corner with 14.35 mW in the clock network, static drop 3.935 mV (0.33%, VSS) and 3.10 mV (VDD), cell area 883,932 um2, 3,468,277 um of wire, gatesim 24 of 24 items, DRC 3 of 3, LVS 27 of 27, mutants 2 of 2. The clone lay outside the project's workplace, so the lock check had no specification lock beside it and read N/A; ``signoff run signoff/kenema.toml --only lock`` in the same clone, with the lock made reachable, passed 2 of 2 items.
 - Own checks (``make own-checks``, started by hand beside the sign-off once the GDS was written): 14 of 16 passed. The chain test shifted 5,785 bits through four chains of 1,380, 1,381, 1,381 and 1,381 flops with none wrong, BIST passed on all nine memories, the four-state simulation saw no unknown control output, utilization is 51.72%, the BIST groups drop at most 3.52 mV (VDD), and ``make reset-entry`` and its case passed.
-- ``make ir-map`` failed because it ran while the sign-off run had emptied its folder (``no file build/signoff/full/ir/VDD.voltage.csv``).
-- ``make clock-check`` failed at the slow corner: ``FAIL core_clk skew 0.617 ns is over 0.6 ns at the slow corner``, with insertion 2.208 to 2.966 ns and 0.140 ns of common-path credit. The latest sink is the window table macro's ``A_BIST_CLK`` and the earliest a band front end's mixer flop. The fast corner passed (0.325 ns). The release 1.3 level read 0.395 ns. The paths to the late sink have not been read yet; the window table macro belongs to the frame path, whose macros hang from a row node two stages above their tap. This misses the specification's 0.6 ns limit on the level and is the first open item of the repaired layout.
+- ``make ir-map`` failed because it ran while the sign-off run had emptied its folder (``no file build/signoff/full/ir/VDD.voltage.csv``). Run again on the finished sign-off folder, it passed and read 3.94 mV worst on VSS and 3.10 mV on VDD, beside the frame path gate's clock root and the H-tree.
+- ``make clock-check`` failed at the slow corner: ``FAIL core_clk skew 0.617 ns is over 0.6 ns at the slow corner``, with insertion 2.208 to 2.966 ns and 0.140 ns of common-path credit. The latest sink is the window table macro's ``A_BIST_CLK`` and the earliest a band front end's mixer flop. The fast corner passed (0.325 ns). The release 1.3 level read 0.395 ns. This misses the specification's 0.6 ns limit; its cause and the clock ECO that mends it are in the run record "Clock ECO on the repaired level".
 
-The drop ECO on this level was still running when this record was written, so it has no sign-off here.
+The drop ECO on this level reached its GDS at 09:54 UTC. Its route ECO stage read setup +0.518 ns and hold +0.074 ns on its own extraction and left 0 router markers. The session that ran it stopped, and a later one ran its sign-off from the stamped stages by hand with ``make eco-signoff`` and without ``RECORD=--record`` (10:21 to 11:48 UTC): ``SIGNOFF FAIL kenema_eco (not signed off): 30 passed; failed: record``. Every other check passed, goals among them (drop 3.454 mV against 3.48 mV), with setup +0.518 ns, hold +0.074 ns and 71.48 mW. The record check compares against the release 1.3 ECO's rows of ``runs/signoff.csv`` and failed on three figures that the repairs moved past their tolerance: cell area 892,204 against 874,477 um2, 11,872 excepted endpoints against 11,742, and 71.48 against 69.93 mW. A ``--record`` run would have written them. This ECO database was not taken further, since the clock ECO replaces its level (run record "Clock ECO on the repaired level").
 
 .. figure:: layout_repaired_level.png
 

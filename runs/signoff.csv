@@ -4,36 +4,36 @@ kenema,bench_bist_start_ns,794360
 kenema,bench_frame_cycles,3417
 kenema,bench_virus_end_ns,850590
 kenema,bench_virus_start_ns,684916
-kenema,cell_area_um2,868092
+kenema,cell_area_um2,883903
 kenema,core_area_um2,3.11477e+06
 kenema,die_area_um2,6.38068e+06
-kenema,excepted_endpoints,11742
+kenema,excepted_endpoints,11868
 kenema,exceptions,24
-kenema,hold_slack_ns,0.053777
+kenema,hold_slack_ns,0.077371
 kenema,max_delays_ns,38.695
 kenema,multicycles,3
 kenema,period_ns,8.695
-kenema,power_mw,69.7668
-kenema,setup_slack_ns,0.613631
-kenema,synth_cells,54551
-kenema,timed_endpoints,34694
-kenema,wire_length_um,3.47624e+06
+kenema,power_mw,71.2953
+kenema,setup_slack_ns,0.544439
+kenema,synth_cells,54889
+kenema,timed_endpoints,34923
+kenema,wire_length_um,3.46822e+06
 kenema_eco,bench_bist_end_ns,907780
 kenema_eco,bench_bist_start_ns,794360
 kenema_eco,bench_frame_cycles,3417
 kenema_eco,bench_virus_end_ns,850590
 kenema_eco,bench_virus_start_ns,684916
-kenema_eco,cell_area_um2,874477
+kenema_eco,cell_area_um2,891964
 kenema_eco,core_area_um2,3.11477e+06
 kenema_eco,die_area_um2,6.38068e+06
-kenema_eco,excepted_endpoints,11742
+kenema_eco,excepted_endpoints,11870
 kenema_eco,exceptions,24
-kenema_eco,hold_slack_ns,0.028361
+kenema_eco,hold_slack_ns,0.072927
 kenema_eco,max_delays_ns,38.695
 kenema_eco,multicycles,3
 kenema_eco,period_ns,8.695
-kenema_eco,power_mw,69.9249
-kenema_eco,setup_slack_ns,0.538858
-kenema_eco,synth_cells,54551
-kenema_eco,timed_endpoints,34694
-kenema_eco,wire_length_um,3.50996e+06
+kenema_eco,power_mw,71.478
+kenema_eco,setup_slack_ns,0.509057
+kenema_eco,synth_cells,54889
+kenema_eco,timed_endpoints,34924
+kenema_eco,wire_length_um,3.4777e+06
