@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Kenema-SSP is the drop ECO database ``kenema_eco`` of commit 870647e (run record "Clock ECO on the repaired level"). It carries the nine functional repairs of the release 1.3 RTL (run record "Functional repairs of the release 1.3 RTL") and a layout built again for them. The level ended in ``SIGNOFF PASS`` with 30 checks passed, the ECO database in ``SIGNOFF PASS`` with 30 checks passed, and the ECO database's ``--release`` run in ``SIGNOFF PASS`` with 31 checks passed. Func setup is +0.509 ns at the slow corner against the goal of +0.43 ns, hold +0.073 ns in both modes at the fast corner, and the static drop 3.454 mV (VSS) against the ECO's goal of 3.48 mV. The core clock's skew at the slow corner is 0.438 ns on the ECO database and 0.408 ns on the level. Release 1.4 supersedes release 1.3.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Figure (release build)
+   * - Nine functional repairs: a power pass met by a gap writes every bin; a frame holds exactly the window that FRAME_END names; REV_CONFIG, LOOP_GAINS and HARMONIC are taken once per window, fit or sequence; frame requests come after 512 + n HOP samples; BIST_DONE shares its edge with the end of BIST's clears; the revolution timer's clock stays on through its increment sequence; the reset status keeps the core reset's cause across a link reset; the ADC and link resets reach core logic only through synchronizers
+     - ``rtl/``; design review, section "Review of the release 1.3 RTL" (R5-1 to R5-9); interface note and specification
+     - Each repair has a bench step, R5-9 the check below, that fails on the release 1.3 RTL; bench 17 of 17 items, gatesim 24 of 24 on the level and on the ECO database
+   * - The check that ``adc_rst_n`` and ``host_rst_n`` reach core logic only through two-flop synchronizers, with its bad input
+     - ``make reset-entry``, ``make reset-entry-case`` (``scripts/reset_entry.py``)
+     - Passes on the RTL; fails on the release 1.3 RTL and on the committed bad input
+   * - Clock ECO stage: balance stages ahead of a clock region that is latest of the die are taken out on the extracted route
+     - ``flow/clock_eco.tcl``; specification, sections "Fix stage" and "Balance"
+     - ``core_clk`` skew 0.408 ns slow on the level (0.617 ns without the stage), 0.438 ns on the ECO database
+   * - 54,889 synthesized cells, 338 more than release 1.3, for the repairs' registers
+     - synthesis; specification, section "Sizing"
+     - Under the goal of 55,324
+
+Build
+~~~~~
+
+A clean clone of commit 867d7be, seeded with the stages of the repaired level's build, rebuilt the level from the clock ECO stage on (14 minutes to the clock ECO's database, 22 to the GDS) and signed it off in 74 minutes. Its drop ECO stopped in the route ECO stage on a buffer name taken by the level; commit 870647e mends that, and at it the level's route ECO stage came out byte for byte the same, so the ECO went on from its own route ECO stage, with its sign-off taking 54 minutes (run record "Clock ECO on the repaired level").
+
+Departures
+~~~~~~~~~~
+
+- The departures of release 1.3 stand: unequal tap loads, the frame path's gate on the row node above its tap, the outline fixed at RTL freeze (51.72% by the project's script), the drop ECO's goals derived on the first release 1.3 level, sign-off's ``clock_skew_ns`` from the shift-mode test clock trees, two bands, nine memories, and the two multicycle paths inside the core clock.
+- The synthesized netlist has 54,889 cells against about 32,000 (specification, section "Sizing").
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The R5-2 bench step reaches its case through measured constants, the R5-5 step samples about 10 of the 23 core-cycle positions, the mutant-101 step cannot tell whether its restart landed in time, and ``make reset-entry`` stops at flops (run record "Functional repairs of the release 1.3 RTL").
+- The release build began from the stages of the repaired level's build rather than from an empty folder, took two passes at two commits (the drop ECO stopped in its route ECO stage at 867d7be and was finished at 870647e), and its own checks and the ECO's checks were run by hand in its clone (run record "Clock ECO on the repaired level").
+- The open items of release 1.3 stand.
+
 Release 1.3
 -----------
 

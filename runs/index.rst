@@ -376,16 +376,35 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 54,551 synthesized (2 bands)
      - 874,477
-
    * - :doc:`28_functional_repairs`
      - fbf70d0 (flow), ae6d5fa (sign-off), ``make signoff RECORD=--record`` from a clean checkout, level only
-     - GDS; sign-off 24 checks passed and the rest still running at the record; own checks 14 of 16 (clock skew 0.617 ns over 0.6 ns; IR map read an emptied folder)
-     - +0.544 / 0 (route ECO stage)
-     - sign-off slack passed
-     - +0.050 (route ECO stage)
+     - GDS and sign-off (``SIGNOFF PASS``, 29 checks); own checks 14 of 16 (clock skew 0.617 ns over 0.6 ns; IR map read an emptied folder and passed when run again)
+     - +0.544 / 0
+     - +19.62
+     - +0.050 (fast)
      - 0
      - 0
      - 54,889 synthesized (2 bands)
-     - 
+     - 883,932
+   * - :doc:`29_clock_eco`
+     - 867d7be, level from the clock ECO stage on, ``make signoff RECORD=--record`` in a clone seeded with the stages of run 28
+     - GDS and sign-off (``SIGNOFF PASS``, 30 checks); own checks 16 of 16 (``core_clk`` skew 0.408 ns); the drop ECO stopped in its route ECO stage on a buffer name
+     - +0.544 / 0
+     - +19.65
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 54,889 synthesized (2 bands)
+     - 883,903
+   * - :doc:`29_clock_eco`
+     - 870647e, drop ECO from its route ECO stage on (``make eco-signoff RECORD=--record``), release 1.4
+     - GDS, sign-off (``SIGNOFF PASS``, 30 checks) and ``--release`` (``SIGNOFF PASS``, 31 checks); the ECO's checks pass
+     - +0.509 / 0
+     - +19.66
+     - +0.073 (fast)
+     - 0
+     - 0
+     - 54,889 synthesized (2 bands)
+     - 891,964
 
 The bench runs are recorded in :doc:`bench`.
