@@ -52,7 +52,7 @@ host_rst_n   Both link FIFOs are emptied, host_rx_ready and host_tx_valid are lo
              host_rx_ready.
 ===========  =====================================================================================
 
-While the host domain or the core domain is in reset, host_rx_ready and host_tx_valid are low. host_rx_ready stays low after both resets end until the first byte of the reset status packet has been presented on host_tx_data. A command whose first byte is offered in the first cycle that host_rx_ready is high is accepted. The cause has a bit for each reset since the last reset status packet that left the chip whole, but a host_rst_n that ends while rst_n is still low is covered by bit 0. A packet has left whole once its last byte has been on host_tx_data for a whole host_clk cycle. host_rst_n must stay low for at least two host_clk cycles, so that the core sees every link reset.
+While the host domain or the core domain is in reset, host_rx_ready and host_tx_valid are low. host_rx_ready stays low after both resets end until the first byte of the reset status packet has been presented on host_tx_data. A command whose first byte is offered in the first cycle that host_rx_ready is high is accepted. The cause has a bit for each reset since the last reset status packet that left the chip whole, but a host_rst_n that ends before rst_n rises is covered by bit 0. A packet has left whole once its last byte has been on host_tx_data for a whole host_clk cycle. host_rst_n must stay low for at least two host_clk cycles, so that the core sees every link reset.
 
 Packets
 -------

@@ -222,7 +222,7 @@ Limits
 - The bench cannot see a pass or the fitter. It times the passes from the first FRAME_END of bands 0 and 1, and the FRAME_END read before each placed read shows whether the read waited for a pass.
 - Only the 32 bins of each model entry are compared, except in the runs on a silent input, where all 512 bins must read 0.
 - The interface note does not bound the delay from a frame request to its load, so the first frame after a restart is only required to have FRAME_END of at least 512.
-- At power-up ``host_rst_n`` and ``rst_n`` are released 48 ns apart. The bench then requires bit 0 of the reset status cause and accepts bit 1 either way, because the interface note defines the cause only for each reset alone.
+- At power-up ``host_rst_n`` is released 48 ns before ``rst_n``, so the bench requires the reset status cause 0x01 and never sees a power-up in which the link reset ends last.
 
 Mutants
 -------

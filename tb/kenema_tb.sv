@@ -992,8 +992,10 @@ module kenema_tb;
       adc_rst_n = 1'b1;
     end
     link.next_packet();
-    if (link.code != RSP_RESET_STATUS || link.payload.size() != 2 || link.payload[0][0] != 1'b1 || link.payload[1] != N_BANDS)
-      fail($sformatf("power-up: expected a reset status packet with cause bit 0, got %s", link.describe()));
+    // host_rst_n ends before rst_n rises, so the link reset is covered by bit 0 (interface note,
+    // section "Clocks and resets") and the cause is the core reset's alone.
+    if (link.code != RSP_RESET_STATUS || link.payload.size() != 2 || link.payload[0] != 8'h01 || link.payload[1] != N_BANDS)
+      fail($sformatf("power-up: expected a reset status packet with cause 0x01, got %s", link.describe()));
     link.expect_reg_read(ADDR_ID, data);
     if (data !== CHIP_ID)
       fail($sformatf("ID reads 0x%08h", data));
