@@ -33,6 +33,8 @@ Build
 
 A clean clone of commit 867d7be, seeded with the stages of the repaired level's build, rebuilt the level from the clock ECO stage on (14 minutes to the clock ECO's database, 22 to the GDS) and signed it off in 74 minutes. Its drop ECO stopped in the route ECO stage on a buffer name taken by the level; commit 870647e mends that, and at it the level's route ECO stage came out byte for byte the same, so the ECO went on from its own route ECO stage, with its sign-off taking 54 minutes (run record "Clock ECO on the repaired level").
 
+After the release, a clean clone of commit 7b216b5 with an empty build folder built the level in one pass, 245 minutes from synthesis to the GDS, with every database the same byte for byte as the release's level, and signed it off (``SIGNOFF PASS``, 30 checks). That pass was stopped in the drop ECO, whose first two databases had also come out the same (run record "Release 1.4 level: one pass from an empty build folder"). Commit 7b216b5 also corrects the interface note on the reset status cause: a ``host_rst_n`` that ends before ``rst_n`` rises is covered by bit 0, and the bench's power-up step requires cause 0x01.
+
 Departures
 ~~~~~~~~~~
 

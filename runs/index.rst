@@ -406,5 +406,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 54,889 synthesized (2 bands)
      - 891,964
+   * - :doc:`30_one_pass_level`
+     - 7b216b5, ``make signoff RECORD=--record`` from an empty build folder, stopped in the drop ECO
+     - GDS and sign-off (``SIGNOFF PASS``, 30 checks); its 21 databases and 5 netlist and DEF files the same byte for byte as release 1.4's level
+     - +0.544 / 0
+     - +19.65
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 54,889 synthesized (2 bands)
+     - 883,903
 
 The bench runs are recorded in :doc:`bench`.

@@ -2,7 +2,7 @@
 
 Kenema-SSP is a Schottky spectrum processor for storage-ring tune measurement, built as one padded chip in IHP SG13G2. It takes a 14-bit, 100 MSPS ADC stream, mixes it into two harmonic bands (N_BANDS = 2, chosen by measured cell count), decimates each to 781.25 kSPS complex, windows it, runs a 512-point FFT every 128 samples and integrates the power spectrum in two-port SRAM. A fitter finds the two betatron sidebands of each band, reports the tune and trims the band's NCO. Configuration, spectrum readout and memory BIST run over a byte-wide host link with framed packets.
 
-The RTL at this commit carries nine functional repairs made after release 1.3: a power pass met by a gap writes every bin, a frame holds exactly the window that FRAME_END names, REV_CONFIG, LOOP_GAINS and HARMONIC are taken once per window, fit or sequence, the reset status keeps the core reset's cause across a link reset, and the ADC and link resets reach core logic only through synchronizers (design review, section "Review of the release 1.3 RTL"; run record "Functional repairs of the release 1.3 RTL"). The layout was built again for them. A clock ECO stage, new in the flow, takes out the balance stages that had left the frame path's macros latest of the die, which brought the level's core_clk skew from 0.617 ns, over the 0.6 ns limit, to 0.408 ns (run record "Clock ECO on the repaired level"). Release 1.4 is the drop ECO database `kenema_eco` of commit 870647e: the level and the ECO database each ended in `SIGNOFF PASS` with 30 checks passed, and the ECO database's `--release` run after it ended in `SIGNOFF PASS` with 31 checks passed. All 16 own checks pass on the level, and the chain test, the four-state simulation and the memory BIST pass on the ECO netlist. Release 1.3 (commit 4c1d60c) is the release before it.
+The RTL at this commit carries nine functional repairs made after release 1.3: a power pass met by a gap writes every bin, a frame holds exactly the window that FRAME_END names, REV_CONFIG, LOOP_GAINS and HARMONIC are taken once per window, fit or sequence, the reset status keeps the core reset's cause across a link reset, and the ADC and link resets reach core logic only through synchronizers (design review, section "Review of the release 1.3 RTL"; run record "Functional repairs of the release 1.3 RTL"). The layout was built again for them. A clock ECO stage, new in the flow, takes out the balance stages that had left the frame path's macros latest of the die, which brought the level's core_clk skew from 0.617 ns, over the 0.6 ns limit, to 0.408 ns (run record "Clock ECO on the repaired level"). Release 1.4 is the drop ECO database `kenema_eco` of commit 870647e: the level and the ECO database each ended in `SIGNOFF PASS` with 30 checks passed, and the ECO database's `--release` run after it ended in `SIGNOFF PASS` with 31 checks passed. All 16 own checks pass on the level, and the chain test, the four-state simulation and the memory BIST pass on the ECO netlist. Release 1.3 (commit 4c1d60c) is the release before it. Commits after 870647e change only documents, run records, generated views and one bench step, and a pass from an empty build folder at 7b216b5 built the same level byte for byte and signed it off (run record "Release 1.4 level: one pass from an empty build folder").
 
 ![Routed layout with pads, seal ring and fill](runs/layout.png)
 
@@ -39,7 +39,7 @@ The power breakdown by group, unit and clock level of both databases is in `runs
 ## Open items
 
 - The bench step for the frame load against a history write (review row R5-2) reaches its case through measured constants, so an RTL change that moves the engine's timing by a cycle can leave it passing without its case. The R5-5 step samples about 10 of the 23 core-cycle positions of the end of BIST, the mutant-101 step cannot tell whether its restart landed before the power pass ended, and `make reset-entry` stops at flops (run record "Functional repairs of the release 1.3 RTL").
-- A `make signoff` in one pass at one commit from an empty build folder. At 4c1d60c the pass failed two ECO checks, on faults in the checks that commit deffcb9 mends. The repaired level's build took later bench, check and document commits into its clone while its flow ran, and the build at 867d7be started from that build's stages.
+- A `make signoff` in one pass at one commit from an empty build folder. At 4c1d60c the pass failed two ECO checks, on faults in the checks that commit deffcb9 mends. The repaired level's build took later bench, check and document commits into its clone while its flow ran, and the build at 867d7be started from that build's stages. At 7b216b5 a pass from an empty build folder built the level to GDS in 245 minutes, every database the same byte for byte as release 1.4's, and its sign-off ended in `SIGNOFF PASS` with 30 checks; the pass was stopped in the drop ECO's func session, so the ECO, its sign-off, the own checks and the ECO's checks of that pass did not run (run record "Release 1.4 level: one pass from an empty build folder").
 - Sign-off's `clock_skew_ns` reads 0.593 ns on the ECO database and 0.577 ns on the level. It is the widest spread of any clock in any mode, and comes from shift mode, where the ADC and host trees reach their flops up to 0.47 ns before the core tree's mean (sign-off's `port_skew_ns` on the level), because the test clock muxes' feed is balanced before routing only. The release skew goal is held on `core_clk` by the project's clock check.
 - The flow's shift-mode view of the ADC data inputs is about 0.45 ns more pessimistic than sign-off's, so their hold delay chains are longer than hold needs. The release 1.4 ECO's worst func setup path is `adc_data[1]` into the ADC capture register, at +0.509 ns against the 0.43 ns goal, and the chains leave such paths sensitive to the route (on the first release 1.3 build the ECO's reroute took `adc_data[2]` to +0.416 ns; run record "Release 1.3 build: one pass from a clean checkout").
 - The taps carry what lies nearest them rather than equal loads, and the frame path's macros hang from a row node two stages above the taps (release notes, release 1.3).
