@@ -63,7 +63,8 @@ ci: model-test function assertions assertions-case reset-entry reset-entry-case 
 # power breakdown of both databases with its bad inputs. That last make keeps going past a failed
 # check, so that every one of them runs and shows. Only one
 # make runs at a time, so no two write the same stage stamp.
-OWN_CHECKS := assertions assertions-case reset-entry reset-entry-case scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases
+OWN_CHECKS := assertions assertions-case reset-entry reset-entry-case scan-shift bist-sim xprop sim-cases utilization clock-check ir-map bist-ir phys-cases gds-cases prove-scan prove-scan-cases \
+  kit-tm2 kit-rule-cases kit-antenna
 
 # RECORD=--record makes both sign-off runs write their figures to runs/signoff.csv, as a release
 # build does after a change that moves them; commit the file afterwards.
@@ -80,7 +81,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	cat build/signoff/full.log; \
 	[ "$$(cat build/signoff/full.rc 2>/dev/null)" = 0 ] || { echo "level sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory --keep-going eco-map eco-cases eco-scan eco-tests eco-targets power-breakdown power-breakdown-level power-breakdown-cases || status=1; \
+	$(MAKE) --no-print-directory --keep-going eco-map eco-cases eco-scan eco-tests eco-targets eco-kit-rules power-breakdown power-breakdown-level power-breakdown-cases || status=1; \
 	exit $$status
 
 own-checks:

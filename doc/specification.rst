@@ -422,6 +422,8 @@ Global routing takes the Metal4 capacity over each macro to zero. The macro's ow
 
 The clock may use TopMetal1 as well, because held to Metal5 its vertical wires go around the tiers and spread the skew.
 
+Antenna diodes at the SRAMs: the SRAM abstracts give the router each input's gate area and the macro's own Metal2, but the GDS also holds the macro's wiring and gates on the other layers, and the kit's antenna rule counts a diode or a driver only from the layer whose metal joins it to the gate. The flow's antenna check therefore passes nets into and out of a macro that break the rule in the GDS. Before the first global route, every SRAM input gets an ``sg13g2_antennanp`` just past the macro's 40 um halo, in line with its pin, and every cell input that an SRAM output drives gets one beside its cell (``flow/macro_diodes.tcl``). Each later stage that can put a buffer in front of such a pin (the repair of the global route stage, each round of the fix route and of the drop ECO's sessions, and the route ECO stage) gives the new net its own diode. The router's antenna rounds add what the routed wires need on top. ``make kit-antenna`` then judges the GDS with the kit's antenna deck in a copy that counts each layer from the metal that joins a diode (``scripts/kit_rules.py``).
+
 Parasitics
 ~~~~~~~~~~
 
@@ -547,7 +549,7 @@ The limit is 2% per rail at 1.25 times power-virus power, so the virus run itsel
 
 The grid has:
 
-- a core ring on TopMetal1 and TopMetal2, joined to all six ``VDD`` and six ``VSS`` pads with each connection at least as wide as its pad pin
+- a core ring on TopMetal1 and TopMetal2, joined to all six ``VDD`` and six ``VSS`` pads with each connection at least as wide as its pad pin; the ``VDD`` and ``VSS`` rings are each 10 um wide and stand 5.0 um apart, the space that the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, which ``make kit-tm2`` checks on the GDS
 - a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) over the whole core
 - Metal5 stripes across every macro to meet its Metal4 supply pins, and Metal1 followpins on the rows
 - extra via stacks down to Metal1 in the channels between macro tiers, which get supply only from above, because the macros block Metal1 to Metal4

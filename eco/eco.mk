@@ -11,7 +11,7 @@ ECO_SIGNOFF_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BUILD)/eco.odb -D gds=$(ECO
 BEFORE_VARS := -D base=$(ECO_BASE) -D odb=$(ECO_BASE)/final.odb -D gds=$(ECO_BASE)/final.gds
 
 .PHONY: eco eco-before eco-signoff eco-map eco-levels eco-targets eco-clocks eco-bist-ir eco-virus eco-scan eco-cases eco-tests \
-  eco-straps-case eco-electrical-case eco-marker-case
+  eco-straps-case eco-electrical-case eco-marker-case eco-kit-rules
 
 eco: $(ECO_BUILD)/eco.gds
 
@@ -72,7 +72,7 @@ $(ECO_BUILD)/2_placed.odb: $(ECO_BUILD)/stamps/route
 # Each mode has a session of its own, on a global route: shift mode first, which repairs hold, then
 # func mode, which repairs setup and hold and routes the whole die on eight threads, so that the
 # route that func setup is judged on is the one that detailed routing follows.
-$(ECO_BUILD)/stamps/shift: $(ECO_BUILD)/2_placed.odb eco/hold.tcl constraints/shift.sdc $(FLOW_DIR)/corners.tcl $(FLOW_TCL) FORCE
+$(ECO_BUILD)/stamps/shift: $(ECO_BUILD)/2_placed.odb eco/hold.tcl $(FLOW_DIR)/macro_diodes.tcl constraints/shift.sdc $(FLOW_DIR)/corners.tcl $(FLOW_TCL) FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/3_shift.odb: $(ECO_BUILD)/stamps/shift
@@ -80,7 +80,7 @@ $(ECO_BUILD)/3_shift.odb: $(ECO_BUILD)/stamps/shift
 	  $(ECO_OPENROAD) -log $(ECO_BUILD)/hold_shift.log eco/hold.tcl > /dev/null || (tail -20 $(ECO_BUILD)/hold_shift.log; false)
 	grep -E '^eco:' $(ECO_BUILD)/hold_shift.log
 
-$(ECO_BUILD)/stamps/func: $(ECO_BUILD)/3_shift.odb eco/hold.tcl $(FLOW_DIR)/route_margin.tcl constraints/func.sdc FORCE
+$(ECO_BUILD)/stamps/func: $(ECO_BUILD)/3_shift.odb eco/hold.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/route_margin.tcl constraints/func.sdc FORCE
 	$(eco_stamp)
 
 # The func session writes its routed views under the ECO's names, and they are kept as 4_func.
@@ -98,7 +98,7 @@ $(ECO_BUILD)/4_func.odb: $(ECO_BUILD)/stamps/func
 # of commit e697f21 missed capacitance at one macro output on the func session's detailed route
 # (72.9 fF against 64 fF), where that session's global route had put the net under its margin.
 $(ECO_BUILD)/stamps/route_eco: $(ECO_BUILD)/4_func.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl $(FLOW_DIR)/electrical.tcl \
-  $(FLOW_DIR)/markers.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+  $(FLOW_DIR)/markers.tcl $(FLOW_DIR)/macro_diodes.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/5_route_eco.odb: $(ECO_BUILD)/stamps/route_eco
@@ -110,7 +110,7 @@ $(ECO_BUILD)/5_route_eco.odb: $(ECO_BUILD)/stamps/route_eco
 	grep '^route eco:' $(ECO_BUILD)/route_eco.log
 
 # VIEWS
-$(ECO_BUILD)/stamps/views: $(ECO_BUILD)/5_route_eco.odb eco/views.tcl eco/kit_resistance.tcl $(FLOW_TCL) FORCE
+$(ECO_BUILD)/stamps/views: $(ECO_BUILD)/5_route_eco.odb eco/views.tcl eco/kit_resistance.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_TCL) FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/views
@@ -194,6 +194,11 @@ eco-tests: eco-bist-ir
 
 eco-scan: $(ECO_BUILD)/eco.odb
 	$(ECO_PYTHON) scripts/scan_description.py $(ECO_BUILD)/eco.odb --out $(ECO_BUILD)/scan_description.txt
+
+# The kit's rules that sign-off does not report (scripts/kit_rules.py), on the ECO's GDS.
+eco-kit-rules:
+	$(MAKE) --no-print-directory kit-tm2 KIT_GDS=$(ECO_BUILD)/eco.gds KIT_OUT=$(ECO_BUILD)/phys/kit_rules
+	$(MAKE) --no-print-directory kit-antenna KIT_GDS=$(ECO_BUILD)/eco.gds KIT_OUT=$(ECO_BUILD)/phys/kit_rules
 
 # BAD INPUT
 # The base configuration averages power over the whole workload run, which is no virus.

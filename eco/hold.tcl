@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/route_margin.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 set eco $::env(ECO_DIR)
 set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
@@ -146,7 +147,8 @@ proc name_setup_cells {} {
   global block before setup_cells
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]} {
+    if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]
+        && ![string match eco_diode_* $name]} {
       $inst rename eco_setup_$setup_cells
       incr setup_cells
     }
@@ -184,7 +186,8 @@ foreach round $rounds {
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]} {
+    if {![info exists before($name)] && ![string match eco_setup_* $name] && ![string match eco_hold_* $name]
+        && ![string match eco_diode_* $name]} {
       set name eco_hold_${mode}_[llength $added]
       $inst rename $name
       lappend added $name
@@ -192,6 +195,9 @@ foreach round $rounds {
   }
   repair_electrical
   name_setup_cells
+  # A buffer in front of an SRAM pin makes a new net there, which gets its own diode
+  # (flow/macro_diodes.tcl).
+  puts "eco: [macro_diodes eco_diode_${mode}_$round] macro diodes added in $mode round $round"
 
   legalize
   route_again $eco/reports/congestion_${mode}_$round.rpt
@@ -262,7 +268,7 @@ while {[check_antennas -report_file $eco/reports/hold_antenna.rpt] > 0 && $anten
 set diodes 0
 foreach inst [$block getInsts] {
   if {![info exists before([$inst getName])] && ![string match eco_hold_* [$inst getName]]
-      && ![string match eco_setup_* [$inst getName]]} {
+      && ![string match eco_setup_* [$inst getName]] && ![string match eco_diode_* [$inst getName]]} {
     $inst rename eco_antenna_hold_$diodes
     incr diodes
   }

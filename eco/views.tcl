@@ -15,6 +15,12 @@ check_power_grid -net VSS -error_file $eco/reports/grid_VSS.rpt
 set antenna_nets [check_antennas -report_file $eco/reports/antenna_final.rpt]
 puts "antenna nets: $antenna_nets"
 
+# The SRAM inputs and the cell inputs that an SRAM output drives that have no diode within reach
+# (flow/macro_diodes.tcl), since legalization carried it farther; counted for the log. The GDS is
+# judged by the kit's antenna rule in make kit-antenna.
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "macro pins without a diode within reach: [macro_diodes macro_diode -count]"
+
 # NAMES
 # A net that shares its name with an instance makes the Verilog netlist unreadable, so such a net
 # takes a suffix, as in the flow's final stage.

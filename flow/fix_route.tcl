@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/route_margin.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 set mode $::env(FIX_MODE)
 open_corners $::env(FIX_INPUT)
 set ::clock_tree_built 1
@@ -145,6 +146,8 @@ foreach round $rounds {
     puts "scan data inputs: $hold_cells delay cells"
   }
   repair_electrical
+  # A buffer in front of an SRAM pin makes a new net there, which gets its own diode.
+  puts "macro diodes: [macro_diodes macro_diode_${mode}_$round] added in round $round"
   legalize
 
   # An incremental route of the changed nets can end with overflow (GRT-0116) where a full route

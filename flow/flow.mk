@@ -10,7 +10,7 @@ export BUILD_DIR = $(FLOW_BUILD)
 export CORE_PERIOD_PS := 8695
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
-ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads 8
+ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads 12
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
 
 FLOW_TCL := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/sizing.tcl $(FLOW_DIR)/kit_rc.tcl $(FLOW_DIR)/session.tcl
@@ -122,8 +122,9 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stamps/shift_repair
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/4_3_shift_repair.log $(FLOW_DIR)/shift_repair.tcl
 
 # ROUTING
-# Detailed routing is the longest stage, so it alone runs on eight threads.
-$(FLOW_BUILD)/stamps/global_route: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/global_route.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+# Detailed routing is the longest stage, so the stages that route run on twelve threads: the flow
+# runs alone until its GDS.
+$(FLOW_BUILD)/stamps/global_route: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_diodes.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/stamps/global_route
@@ -167,7 +168,7 @@ $(FLOW_BUILD)/5_5_balance.odb: $(FLOW_BUILD)/stamps/balance
 
 # Each mode has a session of its own on a global route: shift mode repairs hold and the scan enable
 # tree, then func mode repairs setup and hold in rounds on fresh global routes and routes the die.
-$(FLOW_BUILD)/stamps/fix_shift: $(FLOW_BUILD)/5_5_balance.odb $(FLOW_DIR)/fix_route.tcl $(CORNER_TCL) constraints/shift.sdc FORCE
+$(FLOW_BUILD)/stamps/fix_shift: $(FLOW_BUILD)/5_5_balance.odb $(FLOW_DIR)/fix_route.tcl $(FLOW_DIR)/macro_diodes.tcl $(CORNER_TCL) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_5_fix_shift.odb: $(FLOW_BUILD)/stamps/fix_shift
@@ -175,7 +176,7 @@ $(FLOW_BUILD)/5_5_fix_shift.odb: $(FLOW_BUILD)/stamps/fix_shift
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_5_fix_shift.log $(FLOW_DIR)/fix_route.tcl
 	grep -q '^fix: .* cells added in shift mode' $(FLOW_BUILD)/logs/5_5_fix_shift.log || { rm -f $@; false; }
 
-$(FLOW_BUILD)/stamps/fix_route: $(FLOW_BUILD)/5_5_fix_shift.odb $(FLOW_DIR)/fix_route.tcl $(FLOW_DIR)/route_margin.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+$(FLOW_BUILD)/stamps/fix_route: $(FLOW_BUILD)/5_5_fix_shift.odb $(FLOW_DIR)/fix_route.tcl $(FLOW_DIR)/route_margin.tcl $(FLOW_DIR)/macro_diodes.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_5_fix_route.odb: $(FLOW_BUILD)/stamps/fix_route
@@ -193,7 +194,7 @@ $(FLOW_BUILD)/5_6_named.odb: $(FLOW_BUILD)/stamps/route_extract
 	  $(OPENROAD) -log $(FLOW_BUILD)/logs/5_6_extract.log $(FLOW_DIR)/fix_extract.tcl
 
 $(FLOW_BUILD)/stamps/route_eco: $(FLOW_BUILD)/5_6_named.odb $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/check_annotation.tcl $(FLOW_DIR)/electrical.tcl \
-  $(FLOW_DIR)/markers.tcl $(CORNER_TCL) constraints/func.sdc FORCE
+  $(FLOW_DIR)/markers.tcl $(FLOW_DIR)/macro_diodes.tcl $(CORNER_TCL) constraints/func.sdc FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/5_7_route_eco.odb: $(FLOW_BUILD)/stamps/route_eco
@@ -214,7 +215,7 @@ $(FLOW_BUILD)/5_8_clock_eco.odb: $(FLOW_BUILD)/stamps/clock_eco
 	grep -q '^clock eco: WNS .* after routing' $(FLOW_BUILD)/logs/5_8_clock_eco.log || { rm -f $@; false; }
 	if grep -m5 'STA-1652' $(FLOW_BUILD)/logs/5_8_clock_eco.log; then rm -f $@; false; fi
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_8_clock_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_TCL) FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_8_clock_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final

@@ -3,6 +3,14 @@ open_corners $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# ANTENNA DIODES AT THE SRAMS
+# Before the first route, beside every SRAM input and every cell input that an SRAM output drives
+# (flow/macro_diodes.tcl), and legalized with the rest.
+source $::env(FLOW_DIR)/macro_diodes.tcl
+puts "macro diodes: [macro_diodes macro_diode] added"
+global_connect
+detailed_placement
+
 # ROUTING LAYERS
 # Metal2 and Metal3 keep the most room for the pins under them. TopMetal1 keeps one track in ten
 # for the grid's straps, which the router already sees, and for slack.
@@ -132,6 +140,8 @@ set_max_fanout 8 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
+# Repair may have put a buffer in front of an SRAM pin; the new net gets its own diode.
+puts "macro diodes: [macro_diodes macro_diode_repair] added after repair"
 detailed_placement
 # The incremental route of the repaired nets overflowed in a few cells once the clock tree's early
 # branches got a second buffer (GRT-0116, with 0 overflow on the full route before repair), so the

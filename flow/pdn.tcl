@@ -14,10 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring takes all six pairs of core supply pads. TopMetal1 runs north to south and TopMetal2
-# east to west over the whole core, and each row rail is joined straight to TopMetal1.
+# east to west over the whole core, and each row rail is joined straight to TopMetal1. The two
+# rings stand 5.0 um apart: the kit's layout rules, section 5.25 TopMetal2 (rule TM2.bR), ask that
+# much beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, which both rings are.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {3.0 3.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} \
   -core_offsets {4.5 4.5} -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

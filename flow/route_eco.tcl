@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/check_annotation.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 open_corners $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -120,6 +121,10 @@ foreach name [electrical_violators $build/reports/route_eco_electrical.txt] {
   puts "route eco: buffer after [[$driver getInst] getName]/[[$driver getMTerm] getName] for $name"
 }
 puts "route eco: [llength $electrical_nets] buffers for slew and capacitance"
+
+# A hold buffer in front of an SRAM pin makes a new net there, which gets its own diode; the new
+# diodes count as added cells below, so their nets are routed again.
+puts "route eco: [macro_diodes route_eco_diode] macro diodes added"
 
 set added {}
 set resized {}

@@ -11,7 +11,7 @@ PHYS_OPENROAD_PYTHON := timeout 600 openroad -python -no_splash -exit -threads 4
 PHYS_KLAYOUT := QT_QPA_PLATFORM=offscreen timeout 600 klayout -z
 
 .PHONY: utilization clock-check ir-map bist-ir phys-cases power-breakdown power-breakdown-level power-breakdown-record \
-  power-breakdown-cases
+  power-breakdown-cases kit-antenna kit-tm2 kit-rule-cases
 
 utilization:
 	$(PHYS_OPENROAD_PYTHON) scripts/utilization.py $(DATABASE)
@@ -43,6 +43,20 @@ bist-ir:
 	if [ -s $$report ]; then sed -n '/^window .*start_us/,/^worst VSS/p' $$report; grep -E '^(FAIL|PASS)' $$report; \
 	else grep -E '^FAIL' $(PHYS_BUILD)/bist/bist_ir.log || tail -5 $(PHYS_BUILD)/bist/bist_ir.log; fi; \
 	exit $$status
+
+# KIT RULES THAT SIGN-OFF DOES NOT REPORT
+# The antenna rule counted layer by layer from the metal that joins a diode, and TopMetal2's
+# recommended space beside a wide line (scripts/kit_rules.py), each on a GDS. The antenna run takes
+# about half an hour on the die.
+KIT_GDS ?= $(FLOW_BUILD)/final.gds
+KIT_OUT ?= $(PHYS_BUILD)/kit_rules
+KIT_RULES := python3 scripts/kit_rules.py
+
+kit-antenna:
+	$(KIT_RULES) antenna $(KIT_GDS) $(KIT_OUT)/antenna --timeout 5400
+
+kit-tm2:
+	$(KIT_RULES) tm2 $(KIT_GDS) $(KIT_OUT)/tm2 --timeout 1800
 
 # POWER BREAKDOWN
 # Sign-off's power by group, by unit and by clock level, each database with the sign-off run that
@@ -110,6 +124,16 @@ phys-cases:
 	  BIST_DATABASE=$(CASE_DATABASE) BIST_VCD=tests/cases/phys_bist_ports_only.vcd BIST_SCOPE=kenema_tb/dut \
 	  BIST_SDC=constraints/func.sdc BIST_REPORT=$(PHYS_BUILD)/cases/phys_bist_ports_only.txt $(PHYS_OPENROAD) \
 	  scripts/bist_ir.tcl)
+
+# A gate on a long Metal2 line without a diode, and a narrow TopMetal2 line 2 um beside a wide one,
+# each written by scripts/kit_rule_cases.py.
+kit-rule-cases:
+	@mkdir -p $(PHYS_BUILD)/cases
+	python3 scripts/kit_rule_cases.py $(PHYS_BUILD)/cases
+	$(call expect_failure,kit_antenna_long_metal2,gates over an antenna ratio of 220,\
+	  $(KIT_RULES) antenna $(PHYS_BUILD)/cases/kit_antenna_long_metal2.gds $(PHYS_BUILD)/cases/kit_antenna)
+	$(call expect_failure,kit_tm2_narrow_beside_wide,markers of TM2.bR,\
+	  $(KIT_RULES) tm2 $(PHYS_BUILD)/cases/kit_tm2_narrow_beside_wide.gds $(PHYS_BUILD)/cases/kit_tm2)
 
 # Each case is the ECO's sign-off run with one file changed: a clock figure that the group sums
 # miss, and a cell in the clock network that no clock pad reaches.
