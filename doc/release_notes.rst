@@ -35,6 +35,8 @@ A clean clone of commit 867d7be, seeded with the stages of the repaired level's 
 
 After the release, a clean clone of commit 7b216b5 with an empty build folder built the level in one pass, 245 minutes from synthesis to the GDS, with every database the same byte for byte as the release's level, and signed it off (``SIGNOFF PASS``, 30 checks). That pass was stopped in the drop ECO, whose first two databases had also come out the same (run record "Release 1.4 level: one pass from an empty build folder"). Commit 7b216b5 also corrects the interface note on the reset status cause: a ``host_rst_n`` that ends before ``rst_n`` rises is covered by bit 0, and the bench's power-up step requires cause 0x01.
 
+Commit f91a02a changes the flow for the known issues below: a diode beside every SRAM input and every cell input that an SRAM output drives, added again by each stage that puts a buffer in front of such a pin, and the two core rings 5.0 um apart instead of 3.0 um. It adds ``make kit-antenna`` and ``make kit-tm2``, which judge the GDS by the kit's antenna deck, counted layer by layer from the metal that joins a diode, and by the kit's recommended rule TM2.bR. The level that its flow built from an empty build folder ended in ``SIGNOFF PASS`` with 30 checks passed (func setup +0.506 ns, hold +0.055 ns, drop 3.882 mV), passes both new checks and every own check, and is not a release: its drop ECO was stopped before its end (run record "Antenna diodes at the SRAMs and the core rings 5.0 um apart").
+
 Departures
 ~~~~~~~~~~
 
@@ -47,6 +49,7 @@ Open in this release
 - The R5-2 bench step reaches its case through measured constants, the R5-5 step samples about 10 of the 23 core-cycle positions, the mutant-101 step cannot tell whether its restart landed in time, and ``make reset-entry`` stops at flops (run record "Functional repairs of the release 1.3 RTL").
 - The release build began from the stages of the repaired level's build rather than from an empty folder, took two passes at two commits (the drop ECO stopped in its route ECO stage at 867d7be and was finished at 870647e), and its own checks and the ECO's checks were run by hand in its clone (run record "Clock ECO on the repaired level").
 - The open items of release 1.3 stand.
+- Known issues, which the sign-off command does not report: both databases of release 1.4 break the kit's antenna rule on three nets into SRAM pins each, counted layer by layer from the metal that joins a diode (``kenema:antenna`` and ``kenema_eco:antenna``, ratios 222 to 261 against 200), and both have two markers of the kit's recommended rule TM2.bR between the two core rings (``kenema:drc:rule/TM2.bR`` and ``kenema_eco:drc:rule/TM2.bR``). These were measured on the GDS of a clean-checkout build of a3cea2f, whose flow is release 1.4's, and not measured again here (run record "Antenna diodes at the SRAMs and the core rings 5.0 um apart").
 
 Release 1.3
 -----------

@@ -276,7 +276,7 @@ Mutant 32 shows only in an integration of more than 1,024 frames of one band, wh
 Own checks on the final netlist and layout
 ------------------------------------------
 
-The sign-off command does not trace scan chains, run memory BIST at gate level, look for unknowns after reset, or measure the clock tree against the specification's insertion and skew limits. We cover these with short scripts of our own, all run by ``make signoff`` after the command (``make own-checks``). Each one stops with a ``FAIL`` line on a missing tool, file or report line, and each has a bad input in ``tests/cases/`` on which it must fail.
+The sign-off command does not trace scan chains, run memory BIST at gate level, look for unknowns after reset, measure the clock tree against the specification's insertion and skew limits, count the kit's antenna rule from the metal that joins a diode, or judge the kit's recommended rule TM2.bR. We cover these with short scripts of our own, all run by ``make signoff`` after the command (``make own-checks``; the two kit rules also on the ECO's GDS in ``make eco-kit-rules``). Each one stops with a ``FAIL`` line on a missing tool, file or report line, and each has a bad input on which it must fail, in ``tests/cases/`` or, for the two kit rules, written at run time (``make kit-rule-cases``).
 
 ================  ===========================  ====================================================================  ==========================================
 Check             Script                       What passes                                                           Bad input that must fail
@@ -300,6 +300,13 @@ BIST IR drop      ``scripts/bist_ir.tcl``      Static drop of each BIST window, 
 IR map            ``scripts/ir_map.py``        Draws the sign-off command's static drop tables as a picture with     ``phys_ir_unreadable``: a table with an
                                                the worst points named                                                empty column
 GDS stream        ``flow/gds.py``              Every master of the DEF has a layout                                  ``gds_unknown_master``
+kit antenna       ``scripts/kit_rules.py``     No gate over a ratio of 220 (the rule is 200) in the kit's antenna    ``kit_antenna_long_metal2``: a gate on a
+                                               deck, copied at run time so that each layer counts from the metal     40 um2 Metal2 line without a diode,
+                                               that joins a diode; ratios from 200 to 220 are listed; no marker of   written by ``scripts/kit_rule_cases.py``
+                                               another antenna rule
+TopMetal2 TM2.bR  ``scripts/kit_rules.py``     No marker of the recommended rule TM2.bR in the kit's TopMetal2       ``kit_tm2_narrow_beside_wide``: a 2 um
+                                               table (TM2.a and TM2.b are the sign-off command's)                    line 2 um beside a 10 um line, written
+                                                                                                                     by ``scripts/kit_rule_cases.py``
 RTL assertions    ``scripts/assertions.py``    Every bench run of ``design.json`` ends in BENCH PASS when built      ``decode_payload_shift.patch``: the payload
                                                with Verilator's ``--assert``, with no failed assertion               shifts once more on the CRC byte;
                                                                                                                      ``pass_end_first_frame.patch``: the
@@ -308,5 +315,7 @@ RTL assertions    ``scripts/assertions.py``    Every bench run of ``design.json`
 ================  ===========================  ====================================================================  ==========================================
 
 The sign-off bench builds without ``--assert``, so the RTL's concurrent assertions (the FFT bank's single requester, the packet engine's register read and the power accumulator's pass end) are evaluated only by ``make assertions``. The last two are the proofs behind the two multicycle paths of the func constraints. The response word takes the register read data only in TX_DECODE, and the command code and the payload must hold for the cycle before it. At a pass end the accumulator's next frame counts and fit request come from the pass select, the first-frame and frozen flags and the band counters, which must hold for the cycle before pass_done. Each of those paths has two core cycles for setup. With the first patch the packet engine's assertion failed at 567 ns in both the ``packets`` and the ``workload`` run when tried by hand; with the second the accumulator's failed at 715,169 ns in the ``workload`` run. ``make assertions-case`` requires the first to fail in the ``packets`` run and the second in the ``workload`` run. Both run in ``make ci`` and in the own checks of ``make signoff``.
+
+The TM2.bR check is only as strong as the kit's deck. Tried by hand on small layouts, the deck reported a 2 um line 2 um beside a 10 um line over 100 um, but no marker for two 10 um lines 3 um apart over 100 um or over 1,000 um, so two wide TopMetal2 lines too close together can pass ``make kit-tm2``. The core rings' 5.0 um gap is set in ``flow/pdn.tcl`` and was read off the floorplan database with a scratch script, not by a committed check.
 
 The gate-level simulations run in Icarus on the kit's cell models, with 10 ps of clock-to-output added to every flop in a run-time copy, because the kit's flops switch with no delay and a flop behind a clock tree would otherwise take its neighbour's new value. The scan test cannot see two flops swapped within one chain, since the chain is still a shift register of the same length. The BIST script uses a short bench of its own rather than the BIST run of ``kenema_tb``, which runs a workload first. The planted fault of the sign-off configuration (a stuck BIST write bit in the window table) shows that the bench's BIST run catches a failing memory.

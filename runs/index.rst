@@ -416,5 +416,15 @@ One row per run that decided something. Setup and hold are the worst slacks at t
      - 0
      - 54,889 synthesized (2 bands)
      - 883,903
+   * - :doc:`31_sram_diodes`
+     - f91a02a, the flow to GDS from an empty build folder, level sign-off, own checks by hand; drop ECO stopped in its func session
+     - GDS and sign-off (``SIGNOFF PASS``, 30 checks); ``make kit-antenna`` no gate over 220, ``make kit-tm2`` 0 markers
+     - +0.506 / 0
+     - +19.40
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 54,889 synthesized (2 bands)
+     - 894,082
 
 The bench runs are recorded in :doc:`bench`.

@@ -4,20 +4,20 @@ kenema,bench_bist_start_ns,794360
 kenema,bench_frame_cycles,3417
 kenema,bench_virus_end_ns,850590
 kenema,bench_virus_start_ns,684916
-kenema,cell_area_um2,883903
+kenema,cell_area_um2,894082
 kenema,core_area_um2,3.11477e+06
 kenema,die_area_um2,6.38068e+06
-kenema,excepted_endpoints,11868
+kenema,excepted_endpoints,11866
 kenema,exceptions,24
-kenema,hold_slack_ns,0.077371
+kenema,hold_slack_ns,0.054931
 kenema,max_delays_ns,38.695
 kenema,multicycles,3
 kenema,period_ns,8.695
-kenema,power_mw,71.2953
-kenema,setup_slack_ns,0.544439
+kenema,power_mw,71.2601
+kenema,setup_slack_ns,0.50573
 kenema,synth_cells,54889
-kenema,timed_endpoints,34923
-kenema,wire_length_um,3.46822e+06
+kenema,timed_endpoints,34922
+kenema,wire_length_um,3.45325e+06
 kenema_eco,bench_bist_end_ns,907780
 kenema_eco,bench_bist_start_ns,794360
 kenema_eco,bench_frame_cycles,3417
