@@ -52,9 +52,8 @@ The level of commit f91a02a has none of these: `make kit-antenna` reads no gate 
 
 - `make kit-tm2` passes two wide TopMetal2 lines closer than 5.0 um to each other, since the kit's deck reported no marker for two 10 um lines 3 um apart when tried by hand (verification, section "Own checks on the final netlist and layout"); the core rings' gap was read off the floorplan database with a scratch script.
 - The drop ECO on the level of f91a02a, its sign-off, the ECO's own checks and `make kit-antenna` and `make kit-tm2` on its GDS. Its shift session and its func session's repair ran, with 26 and 24 diodes added at SRAM pins for new hold and setup cells; the run was stopped in the func session's detailed route at its second optimization pass (run record "Antenna diodes at the SRAMs and the core rings 5.0 um apart").
-
 - The bench step for the frame load against a history write (review row R5-2) reaches its case through measured constants, so an RTL change that moves the engine's timing by a cycle can leave it passing without its case. The R5-5 step samples about 10 of the 23 core-cycle positions of the end of BIST, the mutant-101 step cannot tell whether its restart landed before the power pass ended, and `make reset-entry` stops at flops (run record "Functional repairs of the release 1.3 RTL").
-- A `make signoff` in one pass at one commit from an empty build folder. At 4c1d60c the pass failed two ECO checks, on faults in the checks that commit deffcb9 mends. The repaired level's build took later bench, check and document commits into its clone while its flow ran, and the build at 867d7be started from that build's stages. At 7b216b5 a pass from an empty build folder built the level to GDS in 245 minutes, every database the same byte for byte as release 1.4's, and its sign-off ended in `SIGNOFF PASS` with 30 checks; the pass was stopped in the drop ECO's func session, so the ECO, its sign-off, the own checks and the ECO's checks of that pass did not run (run record "Release 1.4 level: one pass from an empty build folder").
+- A `make signoff` in one pass at one commit from an empty build folder. At 4c1d60c the pass failed two ECO checks, on faults in the checks that commit deffcb9 mends. The repaired level's build took later bench, check and document commits into its clone while its flow ran, and the build at 867d7be started from that build's stages. At 7b216b5 a pass from an empty build folder built the level to GDS in 245 minutes, every database the same byte for byte as release 1.4's, and its sign-off ended in `SIGNOFF PASS` with 30 checks; the pass was stopped in the drop ECO's func session, so the ECO, its sign-off, the own checks and the ECO's checks of that pass did not run (run record "Release 1.4 level: one pass from an empty build folder"). At f91a02a the flow built the level from an empty build folder to the GDS in 199 minutes, with the routing stages on 12 threads, but its sign-off, own checks and drop ECO were started by hand rather than by `make signoff`, and the ECO was stopped (run record "Antenna diodes at the SRAMs and the core rings 5.0 um apart").
 - Sign-off's `clock_skew_ns` reads 0.593 ns on the release 1.4 ECO database, 0.577 ns on its level and 0.626 ns on the level of f91a02a. It is the widest spread of any clock in any mode, and comes from shift mode, where the ADC and host trees reach their flops up to 0.47 ns before the core tree's mean (sign-off's `port_skew_ns` on the level), because the test clock muxes' feed is balanced before routing only; on the level of f91a02a `port_skew_ns` is 0.507 ns. The release skew goal is held on `core_clk` by the project's clock check.
 - The flow's shift-mode view of the ADC data inputs is about 0.45 ns more pessimistic than sign-off's, so their hold delay chains are longer than hold needs. The release 1.4 ECO's worst func setup path is `adc_data[1]` into the ADC capture register, at +0.509 ns against the 0.43 ns goal, and the chains leave such paths sensitive to the route (on the first release 1.3 build the ECO's reroute took `adc_data[2]` to +0.416 ns; run record "Release 1.3 build: one pass from a clean checkout").
 - The taps carry what lies nearest them rather than equal loads, and the frame path's macros hang from a row node two stages above the taps (release notes, release 1.3).
